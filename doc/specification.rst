@@ -1,0 +1,429 @@
+Pinite-TEQ specification
+========================
+
+Pinite-TEQ is the quad-diversity turbo demodulator of the troposcatter modem.
+Four lane receivers on the west edge deliver 20-bit samples with a block
+marker, each on its own recovered clock. The block aligns the four branches on
+the marker, runs two or three soft-interference-cancellation (SIC) passes over
+every 256-symbol block in step with the turbo decoder on the east edge, and
+sends extrinsic LLRs east. It is one flat level, top module ``pinite_teq``, on
+sky130hd at 75 MHz.
+
+This document defines the behaviour exactly enough for the reference model,
+the RTL and the testbench to be written from it independently. The ports and
+registers are listed in ``doc/interface.rst``.
+
+Data flow
+---------
+
+Each lane word passes through these units in turn:
+
+1. The lane elastic buffer, an 8-entry asynchronous FIFO, moves the word from
+   ``laneN_clk`` into ``clk_core``.
+2. The ring writer of branch N writes the sample into the branch's ring of
+   1,024 symbols and reports the ring address of every marker.
+3. The block assembler groups one marker from every enabled branch into a
+   block, checks the skew and the marker spacing, and hands complete blocks to
+   the pass engine.
+4. The pass engine runs passes of 256 symbols, one symbol a cycle, over two
+   block slots. For every symbol the four branch units equalize and weight the
+   sample, and the combiner and soft demapper produce the extrinsic LLRs.
+5. The decoder returns a priori LLRs for the pass, and the soft mapper turns
+   them into soft symbols for the next pass over that block.
+
+Number formats
+--------------
+
+All arithmetic is two's complement. A right shift ``>>>`` is arithmetic and
+rounds toward minus infinity. ``sat_N(x)`` clamps ``x`` to the range of an
+N-bit signed number. Complex values have an I and a Q part of the same width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Symbol
+     - Format
+     - Scale
+   * - received sample
+     - ``r``
+     - 10-bit signed I and Q
+     - sample units (I in ``laneN_data[19:10]``, Q in ``[9:0]``)
+   * - soft-symbol mean
+     - ``s``
+     - 12-bit signed I and Q
+     - 1024 is 1.0; QPSK points are at 724, 16-QAM levels at 324 and 972
+   * - soft-symbol variance
+     - ``v``
+     - 8-bit unsigned
+     - 255 is 1.0
+   * - channel tap
+     - ``h[k]``
+     - 16-bit signed I and Q
+     - sample units with 4 fraction bits, so ``r = (h * s) >>> 14`` for a
+       single tap
+   * - equalized sample
+     - ``y``
+     - 16-bit signed I and Q
+     - sample units with 4 fraction bits
+   * - combined sum
+     - ``z``
+     - 20-bit signed I and Q
+     -
+   * - normalized symbol estimate
+     - ``u``
+     - 16-bit signed I and Q
+     - 1024 is 1.0
+   * - LLR
+     - ``L``
+     - 8-bit signed
+     - positive means bit value 0
+
+Complex products are formed as usual:
+``h * s = (hI sI - hQ sQ) + j (hI sQ + hQ sI)`` and
+``conj(h) * y = (hI yI + hQ yQ) + j (hI yQ - hQ yI)``.
+
+Reciprocal
+~~~~~~~~~~
+
+The estimator and the combiner divide by a per-sub-block energy through one
+reciprocal table. For an unsigned ``X`` of at least 32, let ``e`` be the
+position of the leading one (``2^e <= X < 2^(e+1)``) and ``m = X >> (e - 5)``,
+which lies in 32 to 63. The reciprocal is the pair ``(R, e)`` with
+``R = floor((2^18 / m + 1) / 2)``, the rounded value of ``2^17 / m``, which
+lies in 2081 to 4096. Then ``1 / X`` is close to ``R * 2^-(e + 12)``.
+
+Pass datapath
+-------------
+
+A pass reads the 256 symbols ``r_b[n]`` of a block from every branch ``b`` in
+the block's branch mask, in the order ``n = 0 .. 255``. The symbols lie at
+ring addresses ``start_b + n`` (modulo 1,024), where ``start_b`` is the
+branch's marker address. The soft symbols ``s[n]`` and variances ``v[n]`` are
+those that the soft mapper wrote for the block's slot after the previous pass.
+In a block's first pass every ``s[n]`` and ``v[n]`` is read as zero. Every
+``s[n]`` with ``n < 0`` is zero.
+
+The taps ``h_b[j][k]`` used for sub-block ``j = n >> 5`` are defined under
+`Channel state`_.
+
+SIC equalizer
+~~~~~~~~~~~~~
+
+For every branch and symbol the interference of the earlier symbols is
+removed::
+
+    int_b[n] = sum over k = 1 .. TAPS-1 of  h_b[j][k] * s[n-k]     (full precision)
+    y_b[n]   = sat_16( (r_b[n] << 4) - (int_b[n] >>> 10) )          (I and Q apart)
+
+Combiner
+~~~~~~~~
+
+The weighted samples of the branches in the mask ``M`` are summed::
+
+    z[n] = sat_20( (sum over b in M of conj(h_b[j][0]) * y_b[n]) >>> 12 )
+
+Gain and demapper
+~~~~~~~~~~~~~~~~~
+
+The gain of sub-block ``j`` comes from the main taps of that sub-block::
+
+    P[j] = sum over b in M of (h_b[j][0].I^2 + h_b[j][0].Q^2)
+
+``P[j]`` below 1,024 is taken as 1,024. With ``(R, e)`` the reciprocal of
+``P[j]``::
+
+    u[n] = sat_16( (z[n] * R) >>> (e - 10) )                          (I and Q apart)
+
+The demapper uses the slot's modulation and noise scale ``NS`` (8-bit
+unsigned). For QPSK, with ``x`` standing for ``u.I`` and then ``u.Q``::
+
+    L0(x) = sat_8( (x * NS) >>> 10 )
+
+For 16-QAM each component also carries the inner or outer level bit::
+
+    L1(x) = sat_8( ((648 - |x|) * NS) >>> 10 )
+
+The four LLR bytes of a symbol are ``llr_data[7:0] = L0(u.I)``,
+``[15:8] = L1(u.I)``, ``[23:16] = L0(u.Q)`` and ``[31:24] = L1(u.Q)``. In QPSK
+bytes ``[15:8]`` and ``[31:24]`` are zero. The bit mapping is Gray: bit 0 of a
+component is 0 for a positive level, bit 1 is 0 for the inner level (324).
+
+Channel estimator
+~~~~~~~~~~~~~~~~~
+
+In every pass after the first, each branch in the mask fits its taps for every
+sub-block ``j`` from the samples and the soft symbols of that sub-block. A
+symbol takes part when its variance is at most ``VAR_LIMIT``
+(``used[n] = v[n] <= VAR_LIMIT``)::
+
+    c_b[j][k] = sum over n in j with used[n] of r_b[n] * conj(s[n-k])     (exact)
+    E[j]      = sum over n in j with used[n] of (s[n].I^2 + s[n].Q^2)       (exact)
+
+The fit is rejected when ``E[j] < FLOOR_ENERGY << 12``. Otherwise, with
+``(R, e)`` the reciprocal of ``E[j]``::
+
+    h'_b[j][k] = sat_16( (c_b[j][k] * R) >>> (e - 2) )                  (I and Q apart)
+
+and the fit is also rejected when ``|h'_b[j][0].I| + |h'_b[j][0].Q|`` is below
+``FLOOR_TAP``. A rejected fit stores the slot's initial taps for that
+sub-block instead, so a block without signal never leaves zero taps behind and
+the next block starts again from the configured channel. The stored taps are
+already rotated by the sub-block's phase, because the correlation with the
+soft symbols contains it.
+
+In a block's first pass the soft symbols are zero, so nothing is fitted. The
+estimator stores, for every sub-block, exactly the taps that the equalizer used
+in that sub-block.
+
+Channel state
+~~~~~~~~~~~~~
+
+The channel-state macro holds one tap per word at address
+``{slot, branch, sub_block, tap}`` (1 + 2 + 3 + 2 bits), with I in bits
+``[15:0]`` and Q in ``[31:16]``. Each slot has a valid flag per branch,
+cleared by the core reset. When a first pass starts in slot X, the flags of X
+are cleared, and when it ends they are set for the branches in the block's
+mask.
+
+The taps used for branch ``b`` and sub-block ``j`` are:
+
+- in a pass after the first: the taps stored in the block's own slot by the
+  previous pass over that block;
+- in a first pass: the taps of the other slot, if its flag for ``b`` is set,
+  otherwise the slot's initial taps (``INIT_TAP_k`` as copied at the first
+  pass).
+
+Soft mapper
+~~~~~~~~~~~
+
+The soft mapper turns each a priori word into a soft symbol, using the
+modulation copied for the slot that ``apr_block`` names. With ``A0``, ``A1``
+the bytes of a component (I in ``apr_data[7:0]`` and ``[15:8]``, Q in
+``[23:16]`` and ``[31:24]``) and ``t(A) = clamp(16 * A, -1023, 1023)``::
+
+    QPSK:    s = (t(A0) * 724) >>> 10
+    16-QAM:  s = (t(A0) * (648 - ((324 * t(A1)) >>> 10))) >>> 10
+    v       = max(0, 255 - ((s.I^2 + s.Q^2) >>> 12))
+
+The word written to the soft-symbol macro at ``{slot, n}`` is
+``{v[7:0], s.Q[11:0], s.I[11:0]}`` (v in bits ``[31:24]``).
+
+Pass pipeline
+-------------
+
+A pass starts in the cycle in which the address of symbol 0 is loaded into the
+registers that drive the block-buffer macro pins (edge 0). One symbol enters
+every cycle, and the LLR of symbol ``n`` is in ``llr_data`` at edge
+``n + 8``, so the pass latency is 8 core cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Work before it
+   * - 0
+     - macro address and control
+     - pass engine address, ring-writer arbitration
+   * - 1
+     - macro input latch
+     - wire to the macro
+   * - 2
+     - read data register
+     - macro read, valid about 0.6 ns after the falling edge
+   * - 3
+     - ``y_b[n]``
+     - subtract the interference registered at edge 2
+   * - 4
+     - the four weighting products of each branch
+     - one multiplier level
+   * - 5
+     - ``z[n]``
+     - branch sums, transport, four-way sum, saturation
+   * - 6
+     - ``u[n]``
+     - multiply by the reciprocal, shift, saturation
+   * - 7
+     - the LLR bytes
+     - multiply by the noise scale, slicing, saturation
+   * - 8
+     - ``llr_data`` and its qualifiers
+     - transport to the east edge
+
+The soft symbols, taps and gains are read and computed ahead of the samples,
+so they add nothing to this count.
+
+Pass schedule
+-------------
+
+The engine keeps two block slots, 0 and 1. Each holds at most one block, with
+its own copy of the configuration (modulation, iterations, noise scale,
+variance limit, floors, initial taps), its branch mask and start addresses,
+and its count of passes done.
+
+Passes alternate between the slots. The slot whose turn it is next is the one
+that the last pass did not use (slot 0 after reset). Consecutive pass starts
+are at least 263, 263 and 264 cycles apart in a repeating pattern counted from
+the core reset, so a fully loaded engine completes one block every 790 cycles.
+
+When a pass may start (the earliest start cycle, or any later cycle while it
+waits), the engine chooses:
+
+1. If the turn slot holds a block, it runs that block's next pass.
+2. If the turn slot is free and a block is ready, it moves the block into the
+   turn slot, copies the configuration into the slot and runs the first pass.
+3. If the turn slot is free and no block is ready, it waits. Once it has
+   waited 263 cycles and the other slot holds a block, it runs that block's
+   next pass instead (a fallback pass). With both slots free it waits without
+   a limit.
+
+A block is released when its count of passes done reaches the iterations
+copied at its first pass. Iterations are 2 or 3, so every block is fitted at
+least once.
+
+The decision is taken a fixed number of cycles ahead of the start, so that the
+first taps and gains can be read in time. This lead is the same for every
+pass and is not visible at the ports except as a constant delay.
+
+In steady traffic the passes run ``k p1, k-1 p3, k p2, k+1 p1, k p3, ...``.
+The first block after a reset runs ``p1`` and then, after the fallback wait,
+``p2``, because the next block is still filling.
+
+LLR output
+~~~~~~~~~~
+
+During a pass ``llr_valid`` is high for 256 consecutive cycles.
+``llr_first`` is high with symbol 0 of every pass, and ``llr_block`` (slot),
+``llr_pass`` (0 for the first pass, then 1 and 2) and ``llr_last_pass`` are
+valid with every word.
+
+A priori input
+~~~~~~~~~~~~~~
+
+The decoder returns 256 a priori words for each pass that is not the block's
+last, in order, starting with ``apr_first``. The slot is taken from
+``apr_block`` in the cycle of ``apr_first``, and later words of the stream go
+to the same slot at symbols 1 to 255. A word is written unless its slot is
+running a pass after its first (whose soft symbols are being read), or it lies
+beyond symbol 255, or no ``apr_first`` has been seen since the core reset.
+Dropped words are counted in ``APR_ERRORS``. Words for a free slot, or for a
+slot in its first pass, are written, which is harmless because the next pass
+of that slot reads only the words of its own block.
+
+The decoder must deliver the whole stream for a pass before the next pass of
+that slot starts, which is at least 263 cycles after the pass ends.
+
+Lanes, rings and blocks
+-----------------------
+
+Lane elastic buffer
+~~~~~~~~~~~~~~~~~~~
+
+The lane inputs are sampled on the rising ``laneN_clk``. A word with
+``laneN_valid`` high is written into the buffer, or dropped and counted as an
+overflow when the buffer holds 8 words. The core reads the buffer whenever it
+is not empty and the ring writer can take the word. The write and read
+pointers are 4-bit Gray counts, each crossing in a two-flop synchronizer. The
+high-water mark is the largest fill seen by the core side.
+
+Ring writer
+~~~~~~~~~~~
+
+Each branch keeps a 10-bit write pointer ``wp_b``, cleared by the core reset
+only. Every word is written at ``wp_b``, which then advances by one. The ring
+address ``a`` lies in the even macro for ``a[0] = 0`` and the odd one for
+``a[0] = 1``, at word ``a[9:1]``. A pass reads each macro every other cycle,
+and a write waits until its macro is not being read, which is at most one
+cycle.
+
+Block assembler
+~~~~~~~~~~~~~~~
+
+The requested branch mask is the register ``BRANCH_ENABLE``, and the applied
+mask is the one that the assembler last used. Both reset to all four
+branches. A block's mask is fixed when the block opens and stays with it until
+release, so a later change never alters a block that is filling or iterating.
+
+A block opens at a marker on any branch in the applied or the requested mask,
+when no block is open. The block's mask and the applied mask then become the
+requested mask. The branch of that marker is the first branch ``f``. The
+markers of the other branches in the mask must arrive no later than the symbol
+that ``f`` writes 32 symbols after its marker. If one is missing then, the
+block is discarded and counted as a deskew error. A second marker on a branch
+of the open block before the window closes, or a marker on any branch whose
+previous marker lies a distance other than 256 symbols back, is counted as a
+framing error and discards the blocks that contain that branch and have not
+completed on it. The marker that ends a window or causes an error can open the
+next block.
+
+A block is ready when every branch in its mask has written its symbol 255. The
+engine holds one ready block. If another becomes ready first, the older is
+dropped and counted as a ring overflow.
+
+A write at the start address of the oldest block still held on that branch
+(ready or in a slot) is counted as a ring overflow. ``RING_MIN_SPARE`` keeps
+the smallest distance, in symbols, from a write to that address.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup and hold uncertainty
+     - Contents
+   * - ``clk_core``
+     - 13.333 ns
+     - 0.40 and 0.05 ns
+     - all but the items below, and all ten macros
+   * - ``lane0_clk`` to ``lane3_clk``
+     - 41.658 ns
+     - 1.25 and 0.05 ns
+     - input registers and write side of the lane's elastic buffer
+   * - ``reg_clk``
+     - 20.000 ns
+     - 0.60 and 0.05 ns
+     - register port handshake side
+   * - ``clk_core`` in ``shift``
+     - 40.000 ns
+     - 1.20 and 0.05 ns
+     - every flop
+
+The clocks are asynchronous to each other. Each domain has an active-low reset
+port, asserted asynchronously and released through a two-flop reset
+synchronizer of that domain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Meanwhile
+     - Minimum length
+   * - ``core_rst_n``
+     - the core domain, and through a synchronizer in each lane domain the
+       write side of every elastic buffer
+     - lane words are dropped, register requests are not acknowledged, a
+       priori words are dropped
+     - 125 ns
+   * - ``laneN_rst_n``
+     - lane N's input registers and write side, and through a synchronizer the
+       read side of its buffer and branch N's marker state
+     - the other branches go on; blocks already ready or in a slot finish
+       normally with their stored samples; the block still filling on branch N
+       is discarded
+     - 125 ns
+   * - ``reg_rst_n``
+     - the register port's handshake side
+     - the core finishes an access that it has begun and then sees the
+       request low
+     - 60 ns
+
+In mode ``func``, ``test_mode`` and ``scan_en`` are 0. In mode ``shift`` both
+are 1, a clock mux in front of each lane domain and the register domain
+selects ``clk_core``, every clock gate is open, and every reset synchronizer
+passes its reset port straight through. The tester holds every reset port high
+in ``shift``.
