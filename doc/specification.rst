@@ -31,6 +31,140 @@ Each lane word passes through these units in turn:
 5. The decoder returns a priori LLRs for the pass, and the soft mapper turns
    them into soft symbols for the next pass over that block.
 
+Units
+-----
+
+Every unit runs on ``clk_core`` except where the table names another clock.
+A unit that exists once for each branch or lane is marked "per branch" or "per
+lane".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - lane elastic buffer, per lane
+     - ``laneN_clk`` (write side), ``clk_core`` (read side)
+     - 8-entry asynchronous FIFO of 21-bit words (sample and marker) with 4-bit
+       Gray write and read pointers, each crossing in a two-flop synchronizer
+   * - ring writer, per branch
+     - ``clk_core``
+     - writes each word at ``wp_b``, waits for a free cycle on the macro, and
+       reports the ring address of each marker
+   * - block buffer, per branch
+     - ``clk_core``
+     - the branch's ring of 1,024 symbols in two 512x32 macros
+   * - block assembler
+     - ``clk_core``
+     - latches the branch mask, groups markers into blocks, checks skew and
+       marker spacing, holds the ready block and counts deskew, framing and
+       ring overflow errors
+   * - pass engine
+     - ``clk_core``
+     - keeps the two block slots with their configuration copies, chooses each
+       pass, drives the block-buffer, soft-symbol and channel-state read
+       addresses and frames ``llr_*``
+   * - branch unit, per branch
+     - ``clk_core``
+     - SIC equalizer (interference, subtraction and weighting by the
+       conjugate main tap) and channel estimator (correlation, fit, floors and
+       tap writes)
+   * - gain unit
+     - ``clk_core``
+     - forms ``P[j]`` and its reciprocal at the start of each sub-block
+   * - combiner
+     - ``clk_core``
+     - four-way sum ``z[n]``
+   * - soft demapper
+     - ``clk_core``
+     - ``u[n]`` and the four LLR bytes
+   * - soft mapper
+     - ``clk_core``
+     - turns a priori words into soft symbols and writes them to the
+       soft-symbol macro
+   * - register port
+     - ``reg_clk``
+     - four-phase handshake, with the request and acknowledge crossing in
+       two-flop synchronizers
+   * - register file
+     - ``clk_core``
+     - configuration, status and counters
+   * - clock muxes
+     - ``laneN_clk`` or ``reg_clk``, and ``clk_core``
+     - one in front of each lane domain and the register domain, selecting
+       ``clk_core`` while ``test_mode`` is 1
+   * - clock gates
+     - the clock that they gate
+     - ``sky130_fd_sc_hd__sdlclkp`` behind the ``clock_gate`` wrapper, open
+       while ``test_mode`` is 1
+   * - reset synchronizers
+     - the domain that they release
+     - two flops, asserted asynchronously and released on the domain's clock,
+       passing the reset port straight through while ``test_mode`` is 1
+
+The core reset has a reset synchronizer in the core and one in each lane
+domain. Each lane reset has one in its lane domain and one in the core, and
+``reg_rst_n`` has one in the register domain.
+
+Memories
+--------
+
+The block contains ten macros, all clocked by ``clk_core``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Contents
+     - Address
+     - Port 0
+     - Port 1
+   * - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 8
+     - the four rings, one macro for the even and one for the odd ring
+       addresses of each branch, one sample a word
+     - ``a[9:1]``
+     - pass reads and ring writes
+     - tied off
+   * - ``sky130_sram_2kbyte_1rw1r_32x512_8``
+     - 1
+     - soft symbols, ``{v[7:0], s.Q[11:0], s.I[11:0]}``
+     - ``{slot, n}``
+     - writes from the soft mapper
+     - pass reads
+   * - ``sky130_sram_1kbyte_1rw1r_32x256_8``
+     - 1
+     - channel state, one rotated tap a word, I in ``[15:0]`` and Q in
+       ``[31:16]``
+     - ``{slot, branch, sub_block, tap}``
+     - writes from the estimators
+     - pass reads
+
+A ring macro uses port 0 alone because a pass reads each macro every other
+cycle, which leaves every other cycle for the ring writer. Port 0 has its data
+pins on the macro's south edge in R0, so the buffer block can turn pairs of
+rows to face one pin channel (see `Floorplan`_).
+
+The soft mapper writes only a slot that is not running a pass after its first,
+so a write never meets a read of the same word. In the channel-state macro a
+pass reads the taps of sub-block ``j`` before the estimator can write the new
+fit of that sub-block, and a first pass reads the other slot while it writes
+its own.
+
+The channel-state address has 1 + 2 + 3 + 2 bits, and at ``TAPS`` = 4 the map
+uses 2 x 4 x 8 x 4 = 256 words, which is the whole macro. A separate phase
+word for each sub-block would need 320 words and a tap field of three bits, so
+the estimator stores the taps already rotated by the sub-block phase. At
+``TAPS`` = 3 the map uses 192 words.
+
+The kit provides these macros with a typical Liberty view only
+(``TT_1p8V_25C``). Timing at ``ss_100C_1v60`` and ``ff_n40C_1v95`` uses that
+view with a 10% derate, so every figure that rests on a macro (its setup, its
+read delay and the paths through edges 1 and 2 of the pass pipeline) is an
+estimate.
+
 Number formats
 --------------
 
@@ -364,6 +498,58 @@ dropped and counted as a ring overflow.
 A write at the start address of the oldest block still held on that branch
 (ready or in a slot) is counted as a ring overflow. ``RING_MIN_SPARE`` keeps
 the smallest distance, in symbols, from a write to that address.
+
+Throughput and occupancy
+------------------------
+
+At three iterations a block takes three passes, and three consecutive pass
+starts are 263 + 263 + 264 = 790 cycles apart. A fully loaded engine therefore
+releases one block every 790 cycles, which is 24.3 Msym/s at 75 MHz.
+
+A lane delivers a block of 256 symbols in 799.8 core cycles at +200 ppm
+(24.0048 MHz) and in 800.2 core cycles at -200 ppm (23.9952 MHz). In normal
+traffic the lanes set the block rate, and the turn slot waits about 10 cycles
+a block for the next block to become ready.
+
+Ring occupancy
+~~~~~~~~~~~~~~
+
+A block that becomes ready while both slots are busy waits at most two pass
+intervals (about 527 cycles) for its first pass. Its second and third passes
+start two and four intervals after the first (about 1,053 cycles), and the
+block is released when the third pass ends, about one interval later. The
+block is therefore released at most about 527 + 1,053 + 263 = 1,840 cycles
+after it became ready.
+
+When the block became ready, its earliest branch had written up to 256 + 32 =
+288 symbols past its marker. At 0.32 symbols a core cycle that branch writes
+about 590 more before the release, about 880 in all, which leaves about 140
+of the 1,024 ring addresses spare. ``RING_MIN_SPARE`` records the smallest
+spare seen.
+
+Elastic buffer depth
+~~~~~~~~~~~~~~~~~~~~
+
+A word becomes visible to the core at most three core cycles after its write
+and is read within two more, because a ring write waits at most one cycle. The
+new read pointer reaches the lane side within three lane cycles. The lane side
+therefore counts a word as present for at most about 190 ns, less than five
+lane cycles, so it never sees more than five of the eight entries in use at
+24 MHz +/- 200 ppm.
+
+Throughput measurement
+~~~~~~~~~~~~~~~~~~~~~~
+
+Because the lanes are slower than the engine, the 790-cycle figure can be
+measured only with the lanes running fast. With the lane clocks 2% above
+24 MHz a block arrives every 784.3 core cycles, 5.7 fewer than the engine
+needs. From the second block after reset a block is then waiting at every
+first-pass slot, and the pass starts follow the 263, 263, 264 pattern without
+a wait, so every interval from pass ``p`` to pass ``p + 3`` is 790 cycles. The
+wait of a ready block grows by about 6 cycles a block. Over a run of about 20
+blocks it stays far below the 784 cycles after which the next ready block
+would displace it, so no block is dropped. The run and the figure that it
+prints are described in ``doc/verification.rst``.
 
 Clocks, resets and modes
 ------------------------
