@@ -608,8 +608,92 @@ synchronizer of that domain.
        request low
      - 60 ns
 
+Each minimum length is three periods of the slowest clock that the reset must
+reach. The core reset and each lane reset reach a lane domain, so they need
+3 x 41.658 ns, which is 125 ns. The register reset reaches only
+``reg_clk`` and needs 3 x 20 ns.
+
+Core reset
+~~~~~~~~~~
+
+The core reset empties both slots and the ready block, clears the ring write
+pointers, the marker state of every branch and the channel-state valid flags,
+and returns every register to its reset value. No pass runs, so ``llr_valid``
+is low. In each lane domain the core reset is synchronized and holds the write
+side of the elastic buffer clear, so the lane's words are dropped. A priori
+words are dropped too. The register domain is not reset, but its requests
+wait for the core. After the release every branch counts as unaligned until
+its first marker.
+
+Lane reset
+~~~~~~~~~~
+
+A lane reset stops lane N from writing and, through the synchronizer in the
+core, clears the read side of its elastic buffer and the marker state of
+branch N. The ring write pointer and the stored samples are kept, so blocks
+that are already ready or in a slot finish with their passes. Only the block
+still filling on branch N is discarded. The other branches, the register port
+and the decoder links go on.
+
+While the lane stays in reset, branch N delivers no marker, so every block
+that includes it ends as a deskew error. You can keep the output going by
+clearing branch N in ``BRANCH_ENABLE``. The new mask takes effect at the next
+marker on any branch of the old or the new mask. After the release branch N
+is unaligned until its next marker.
+
+Register reset
+~~~~~~~~~~~~~~
+
+The register reset holds ``reg_ack`` low and ignores requests. The core side
+finishes an access that it has already begun, then sees the request low and
+returns to idle. Configuration and counters are in the core domain and keep
+their values. A write that was under way when the register reset asserted may
+or may not have been performed, so read the register back if it matters.
+
+Modes and scan
+~~~~~~~~~~~~~~
+
 In mode ``func``, ``test_mode`` and ``scan_en`` are 0. In mode ``shift`` both
 are 1, a clock mux in front of each lane domain and the register domain
 selects ``clk_core``, every clock gate is open, and every reset synchronizer
 passes its reset port straight through. The tester holds every reset port high
 in ``shift``.
+
+There are two timed modes, ``func`` and ``shift``, and the SDC files and the
+sign-off modes use these names. Capture, with ``test_mode`` at 1 and
+``scan_en`` at 0, runs on the same ``clk_core`` pin through the same clock
+muxes and is not a separately timed mode.
+
+Every flop is on one of 16 scan chains of near-equal length, from
+``scan_in[i]`` to ``scan_out[i]``. The chains follow these rules:
+
+- Where a chain passes from one clock tree to another (the core tree, a lane
+  tree or the register tree), a lockup latch ``sky130_fd_sc_hd__dlxtn`` is
+  placed between the two flops.
+- No chain ends on the first stage of a synchronizer, which keeps the
+  scan-out wire off that flop's output.
+- The reset synchronizers pass their reset ports straight through while
+  ``test_mode`` is 1. Shifting a 0 through a synchronizer's flops then clears
+  nothing, as long as the tester holds the reset ports high.
+
+Clock trees
+~~~~~~~~~~~
+
+The ``clk_core`` tree starts at the south pin and reaches every register and
+every macro clock pin in use, about 9,000 flops (planned). Its insertion delay
+must lie between 3.2 and 3.5 ns at ``ss_100C_1v60``, with a delay padded at
+the root if the natural tree is shorter, and its skew must be at most 0.6 ns,
+both measured at every register and macro clock pin. The port budgets count
+from the mean clock arrival at the port registers, and this matches the
+decoder's register clock only while the two trees are balanced.
+
+Each lane clock drives a small tree in the lane strip with insertion delay at
+most 3.0 ns and skew at most 0.5 ns, which the lane receivers' budget assumes.
+The register clock tree has no insertion or skew target of its own.
+
+Each of the eight Gray pointer buses must have a bit-to-bit skew of at most
+3.0 ns at both the slow and the fast corner, measured from the clock pin of
+each launch flop to the D pin of the matching first synchronizer flop. The
+launch flops and the first-stage flops of each bus are therefore placed
+together in the lane strip.
+
