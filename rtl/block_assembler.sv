@@ -1,0 +1,381 @@
+// Block assembler and deskew
+
+module block_assembler
+  import pinite_teq_pkg::*;
+(
+  input  logic                                        clk,
+  input  logic                                        rst_n,
+  input  logic [BRANCHES-1:0]                         lane_rst_n,
+
+  // Written words from the ring writers
+  input  logic [BRANCHES-1:0]                         write_event,
+  input  logic [BRANCHES-1:0][RING_ADDR_BITS-1:0]     write_address,
+  input  logic [BRANCHES-1:0]                         write_marker,
+
+  // Branch enable
+  input  logic [BRANCHES-1:0]                         requested_mask,
+  output logic [BRANCHES-1:0]                         applied_mask,
+
+  // Ready block
+  output logic                                        ready_valid,
+  output logic [BRANCHES-1:0]                         ready_mask,
+  output logic [BRANCHES-1:0][RING_ADDR_BITS-1:0]     ready_start,
+  input  logic                                        ready_take,
+
+  // Blocks in the slots
+  input  logic [1:0]                                  slot_busy,
+  input  logic [1:0][BRANCHES-1:0]                    slot_mask,
+  input  logic [1:0][BRANCHES-1:0][RING_ADDR_BITS-1:0] slot_start,
+
+  // Status and events
+  output logic [BRANCHES-1:0]                         has_previous_marker,
+  output logic                                        block_open,
+  output logic                                        event_deskew_error,
+  output logic [2:0]                                  event_framing_errors,
+  output logic [3:0]                                  event_ring_overflows,
+  output logic                                        spare_valid,
+  output logic [RING_ADDR_BITS-1:0]                   spare_distance
+);
+
+  localparam int ENTRIES = 4;
+  localparam int INDEX_BITS = 9;
+  localparam logic [INDEX_BITS-1:0] LAST_SYMBOL = INDEX_BITS'(BLOCK_SYMBOLS - 1);
+  localparam logic [INDEX_BITS-1:0] PAST_BLOCK = INDEX_BITS'(BLOCK_SYMBOLS);
+  localparam logic [5:0] WINDOW_LAST = 6'(MAX_SKEW_SYMBOLS - 1);
+
+  typedef logic [BRANCHES-1:0][RING_ADDR_BITS-1:0] start_t;
+
+  // Marker state of each branch
+  logic [BRANCHES-1:0][INDEX_BITS-1:0] symbol_index;
+  logic [BRANCHES-1:0]                 marker_event;
+  logic [BRANCHES-1:0]                 framing;
+  logic [BRANCHES-1:0]                 complete;
+  logic [BRANCHES-1:0]                 discard;
+
+  // Open block
+  logic                      open_valid;
+  logic [BRANCHES-1:0]       open_mask;
+  logic [1:0]                open_first;
+  logic [5:0]                open_count;
+  logic [BRANCHES-1:0]       open_marked;
+  start_t                    open_start;
+
+  logic                      open_survives;
+  logic [BRANCHES-1:0]       joined;
+  logic [BRANCHES-1:0]       marked_next;
+  start_t                    start_next;
+  logic                      window_end;
+  logic                      close_ok;
+  logic                      deskew;
+  logic                      open_stays;
+  logic [BRANCHES-1:0]       consumed;
+  logic [BRANCHES-1:0]       candidate;
+  logic                      open_new;
+  logic [1:0]                first_new;
+
+  // Filling blocks
+  logic [ENTRIES-1:0]                     fill_valid;
+  logic [ENTRIES-1:0][BRANCHES-1:0]       fill_mask;
+  logic [ENTRIES-1:0][BRANCHES-1:0]       fill_pending;
+  start_t                                 fill_start [ENTRIES];
+  logic [ENTRIES-1:0]                     fill_drop;
+  logic [ENTRIES-1:0]                     fill_done;
+  logic [ENTRIES-1:0][BRANCHES-1:0]       pending_next;
+  logic                                   insert;
+  logic                                   insert_ready;
+  logic [1:0]                             insert_entry;
+  logic                                   insert_found;
+
+  // Ready record
+  logic                      new_ready;
+  logic [BRANCHES-1:0]       new_ready_mask;
+  start_t                    new_ready_start;
+  logic [2:0]                ready_losses;
+
+  // Ring spare
+  logic                      youngest_slot;
+  logic [1:0]                slot_busy_seen;
+  logic [BRANCHES-1:0]       held;
+  start_t                    oldest_start;
+  logic [BRANCHES-1:0]       distance_valid;
+  logic [BRANCHES-1:0][RING_ADDR_BITS-1:0] distance;
+  logic [2:0]                overflow_stage;
+  logic [2:0]                framing_count;
+  logic [RING_ADDR_BITS-1:0] spare_min;
+  logic [2:0]                write_overflows;
+
+  // Classify the words written this cycle
+  always_comb begin
+    for (int b = 0; b < BRANCHES; b++) begin
+      marker_event[b] = write_event[b] && write_marker[b];
+      framing[b] = marker_event[b] && has_previous_marker[b] && symbol_index[b] != LAST_SYMBOL;
+      complete[b] = write_event[b] && !write_marker[b] && has_previous_marker[b] && symbol_index[b] == LAST_SYMBOL - 1'b1;
+      discard[b] = framing[b] || !lane_rst_n[b];
+    end
+  end
+
+  // Count symbols since the last marker of each branch
+  for (genvar b = 0; b < BRANCHES; b++) begin : g_branch
+    logic                  previous;
+    logic [INDEX_BITS-1:0] index;
+
+    always_ff @(posedge clk or negedge lane_rst_n[b]) begin
+      if (!lane_rst_n[b]) begin
+        previous <= 1'b0;
+        index <= PAST_BLOCK;
+      end else if (marker_event[b]) begin
+        previous <= 1'b1;
+        index <= '0;
+      end else if (write_event[b] && index != PAST_BLOCK) begin
+        index <= index + 1'b1;
+      end
+    end
+
+    assign has_previous_marker[b] = previous;
+    assign symbol_index[b] = index;
+  end
+
+  // Follow the open block through its window. It is discarded when a branch
+  // of its mask is discarded, and also when the lane that times the window
+  // is reset, because the window could otherwise never close.
+  always_comb begin
+    open_survives = open_valid && !(|(discard & open_mask)) && lane_rst_n[open_first];
+    joined = marker_event & open_mask & ~open_marked & {BRANCHES{open_survives}};
+    marked_next = open_marked | joined;
+    start_next = open_start;
+    for (int b = 0; b < BRANCHES; b++) begin
+      if (joined[b]) begin
+        start_next[b] = write_address[b];
+      end
+    end
+    window_end = open_survives && write_event[open_first] && open_count == WINDOW_LAST;
+    close_ok = window_end && marked_next == open_mask;
+    deskew = window_end && marked_next != open_mask;
+    open_stays = open_survives && !window_end;
+    consumed = joined & {BRANCHES{open_stays || close_ok}};
+    candidate = marker_event & (applied_mask | requested_mask) & ~consumed;
+    open_new = !open_stays && |candidate;
+    first_new = '0;
+    for (int b = BRANCHES - 1; b >= 0; b--) begin
+      if (candidate[b]) begin
+        first_new = 2'(b);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_valid <= 1'b0;
+      open_mask <= '0;
+      open_first <= '0;
+      open_count <= '0;
+      open_marked <= '0;
+      applied_mask <= '1;
+    end else if (open_new) begin
+      open_valid <= 1'b1;
+      open_mask <= requested_mask;
+      open_first <= first_new;
+      open_count <= '0;
+      open_marked <= candidate & requested_mask;
+      applied_mask <= requested_mask;
+    end else if (open_stays) begin
+      open_marked <= marked_next;
+      if (write_event[open_first]) begin
+        open_count <= open_count + 1'b1;
+      end
+    end else begin
+      open_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BRANCHES; b++) begin
+      if (open_new && candidate[b] && requested_mask[b]) begin
+        open_start[b] <= write_address[b];
+      end else if (joined[b]) begin
+        open_start[b] <= write_address[b];
+      end
+    end
+  end
+
+  // Retire filling blocks as their branches complete or are discarded
+  always_comb begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      pending_next[e] = fill_pending[e] & ~complete;
+      fill_drop[e] = fill_valid[e] && |(fill_pending[e] & discard);
+      fill_done[e] = fill_valid[e] && !fill_drop[e] && pending_next[e] == '0;
+    end
+    insert = close_ok && open_mask != '0;
+    insert_ready = close_ok && open_mask == '0;
+    insert_entry = '0;
+    insert_found = 1'b0;
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (!fill_valid[e]) begin
+        insert_entry = 2'(e);
+        insert_found = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fill_valid <= '0;
+      fill_mask <= '0;
+      fill_pending <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        if (insert && insert_found && insert_entry == 2'(e)) begin
+          fill_valid[e] <= 1'b1;
+          fill_mask[e] <= open_mask;
+          fill_pending[e] <= open_mask;
+        end else if (fill_drop[e] || fill_done[e]) begin
+          fill_valid[e] <= 1'b0;
+        end else begin
+          fill_pending[e] <= pending_next[e];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (insert && insert_entry == 2'(e)) begin
+        fill_start[e] <= start_next;
+      end
+    end
+  end
+
+  // Pick the block that becomes ready. Only one can normally complete in a
+  // cycle; any others are dropped like a block that the engine never took.
+  always_comb begin
+    new_ready = 1'b0;
+    new_ready_mask = '0;
+    new_ready_start = start_next;
+    ready_losses = '0;
+    if (insert_ready) begin
+      new_ready = 1'b1;
+      new_ready_mask = '0;
+      new_ready_start = start_next;
+    end
+    for (int e = ENTRIES - 1; e >= 0; e--) begin
+      if (fill_done[e]) begin
+        if (new_ready) begin
+          ready_losses = ready_losses + 1'b1;
+        end
+        new_ready = 1'b1;
+        new_ready_mask = fill_mask[e];
+        new_ready_start = fill_start[e];
+      end
+    end
+    if (new_ready && ready_valid && !ready_take) begin
+      ready_losses = ready_losses + 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_valid <= 1'b0;
+      ready_mask <= '0;
+    end else if (new_ready) begin
+      ready_valid <= 1'b1;
+      ready_mask <= new_ready_mask;
+    end else if (ready_take) begin
+      ready_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (new_ready) begin
+      ready_start <= new_ready_start;
+    end
+  end
+
+  assign block_open = open_valid;
+
+  // Order the two slots by age
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_busy_seen <= '0;
+      youngest_slot <= 1'b0;
+    end else begin
+      slot_busy_seen <= slot_busy;
+      if (slot_busy[1] && !slot_busy_seen[1]) begin
+        youngest_slot <= 1'b1;
+      end else if (slot_busy[0] && !slot_busy_seen[0]) begin
+        youngest_slot <= 1'b0;
+      end
+    end
+  end
+
+  // Find the start of the oldest held block on each branch
+  always_comb begin
+    for (int b = 0; b < BRANCHES; b++) begin
+      held[b] = 1'b0;
+      oldest_start[b] = '0;
+      if (ready_valid && ready_mask[b]) begin
+        held[b] = 1'b1;
+        oldest_start[b] = ready_start[b];
+      end
+      if (slot_busy[youngest_slot] && slot_mask[youngest_slot][b]) begin
+        held[b] = 1'b1;
+        oldest_start[b] = slot_start[youngest_slot][b];
+      end
+      if (slot_busy[!youngest_slot] && slot_mask[!youngest_slot][b]) begin
+        held[b] = 1'b1;
+        oldest_start[b] = slot_start[!youngest_slot][b];
+      end
+    end
+  end
+
+  // Measure the distance from each write to that start
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      distance_valid <= '0;
+      distance <= '0;
+    end else begin
+      for (int b = 0; b < BRANCHES; b++) begin
+        distance_valid[b] <= write_event[b] && held[b];
+        distance[b] <= oldest_start[b] - write_address[b];
+      end
+    end
+  end
+
+  always_comb begin
+    write_overflows = '0;
+    spare_min = '1;
+    for (int b = 0; b < BRANCHES; b++) begin
+      if (distance_valid[b]) begin
+        if (distance[b] == '0) begin
+          write_overflows = write_overflows + 1'b1;
+        end
+        if (distance[b] < spare_min) begin
+          spare_min = distance[b];
+        end
+      end
+    end
+    framing_count = '0;
+    for (int b = 0; b < BRANCHES; b++) begin
+      framing_count = framing_count + 3'(framing[b]);
+    end
+  end
+
+  // Register the events for the counters
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_deskew_error <= 1'b0;
+      event_framing_errors <= '0;
+      overflow_stage <= '0;
+      event_ring_overflows <= '0;
+      spare_valid <= 1'b0;
+      spare_distance <= '0;
+    end else begin
+      event_deskew_error <= deskew;
+      event_framing_errors <= framing_count;
+      overflow_stage <= ready_losses;
+      event_ring_overflows <= 4'(overflow_stage) + 4'(write_overflows);
+      spare_valid <= |distance_valid;
+      spare_distance <= spare_min;
+    end
+  end
+
+endmodule
