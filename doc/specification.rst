@@ -697,3 +697,208 @@ each launch flop to the D pin of the matching first synchronizer flop. The
 launch flops and the first-stage flops of each bus are therefore placed
 together in the lane strip.
 
+
+Timing budgets
+--------------
+
+Setup and hold must close in both modes at ``ss_100C_1v60`` and
+``ff_n40C_1v95``, with a 5% derate, early and late, on cells and nets and 10%
+on the macros. The budgets below are for ``ss_100C_1v60``.
+
+Pipeline stage
+~~~~~~~~~~~~~~
+
+A register-to-register stage on ``clk_core`` is budgeted as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - ns
+   * - clock period
+     - 13.333
+   * - setup uncertainty
+     - -0.40
+   * - skew between launch and capture clock pins, at most
+     - -0.60
+   * - available to the derated path
+     - 12.33
+   * - the same before the 5% late derate (divide by 1.05)
+     - 11.75
+   * - clock-to-output and setup of ``sky130_fd_sc_hd__dfxtp_1``, about
+     - -0.95
+   * - logic and wire, worst skew
+     - 10.8
+
+The 0.6 ns is the skew limit of the whole tree. Between the neighbouring
+flops of one pipeline stage the skew is much smaller, and at zero skew the
+stage has 11.4 ns of logic and wire. The RTL's stage budget of about 11.5 ns
+therefore assumes that the two flops of a full stage sit close together on
+the tree. A 16-by-12 multiplier with its final adder is estimated at about
+9 ns there, so a stage holds at most one multiplier.
+
+Macro read
+~~~~~~~~~~
+
+The read data of a macro is valid about 0.6 ns after the falling clock edge
+(0.38 to 0.53 ns in the typical view, before the 10% derate). The read data
+register captures it at the next rising edge, 6.667 ns after the falling edge.
+Less the read delay, 0.40 ns of uncertainty, up to 0.6 ns of skew and about
+0.3 ns of setup, about 5 ns is left for the wire from the macro's data pins to
+the register, which is placed beside the macro. This budget rests on the
+typical-only macro view and is an estimate.
+
+Ports
+~~~~~
+
+Every input port is driven by ``sky130_fd_sc_hd__buf_2`` and every output port
+drives 20 fF. Port delays count from the mean clock arrival at the port
+registers. The last column is what the SDC leaves inside the block for the
+longest path from the port to its first register, or from the last register
+to the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input delay, min and max
+     - Output delay, min and max
+     - Left inside the block
+   * - ``laneN_valid``, ``laneN_data``, ``laneN_marker``
+     - ``func``
+     - rising ``laneN_clk``
+     - 2.0 and 18.0 ns
+     -
+     - 41.658 - 18.0 - 1.25 = 22.4 ns
+   * - ``llr_*``
+     - ``func``
+     - ``clk_core``
+     -
+     - 0.0 and 6.0 ns
+     - 13.333 - 6.0 - 0.40 = 6.93 ns
+   * - ``apr_*``
+     - ``func``
+     - ``clk_core``
+     - 0.0 and 6.7 ns
+     -
+     - 13.333 - 6.7 - 0.40 = 6.23 ns
+   * - ``reg_*`` data and control
+     - ``func``
+     - ``reg_clk``
+     - 0.0 and 8.0 ns
+     - 0.0 and 8.0 ns
+     - 20.0 - 8.0 - 0.60 = 11.4 ns
+   * - ``scan_in``, ``scan_out``
+     - ``shift``
+     - ``clk_core``
+     - 0.0 and 10.0 ns
+     - 0.0 and 10.0 ns
+     - 40.0 - 10.0 - 1.20 = 28.8 ns
+
+The east budgets of 6.93 and 6.23 ns are the tight ones, so the ``llr_*``
+output registers and the ``apr_*`` input registers are placed at the east
+edge.
+
+Every clock-domain crossing and every asynchronous input (the reset ports)
+is bounded by ``set_max_delay -ignore_clock_latency`` of at most 13.333 ns
+together with ``set_false_path -hold``. ``test_mode`` is static and is set by
+case analysis in each mode.
+
+Floorplan
+---------
+
+The block is one flat level with the lanes on the west edge, the decoder links
+on the east edge and the register port on the north edge, so the data flows
+from west to east. The measured sizes of every region are in
+``doc/floorplan.rst``. This section states how they are derived.
+
+Core size
+~~~~~~~~~
+
+The core is sized from the synthesized netlist at 46% utilization, counted as
+standard-cell area plus macro area over core area, with the core 1.6 times as
+long east-west as north-south. For a netlist of cell area ``A_cells``::
+
+    A_core = (A_cells + A_macros) / 0.46
+    height = sqrt(A_core / 1.6)
+    width  = 1.6 * height
+
+The ten macros take 9 x 683.10 x 416.54 + 479.78 x 397.50 um2, which is
+2.752 mm2. With the planned 38,000 cells at about 12 um2 each (0.456 mm2), the
+core is 6.97 mm2, or 3.34 mm east-west by 2.09 mm north-south (planned).
+
+Regions
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Position
+     - Contents
+   * - lane strip
+     - west edge, 150 um wide
+     - the four lane domains, the core-side synchronizers and the launch and
+       first-stage flops of every Gray bus, each lane level with its branch's
+       pin channel
+   * - buffer block
+     - east of the lane strip, two macro columns with a 60 um gap
+     - row N holds the two ring macros of branch N, branch 0 northmost
+   * - branch column
+     - east of the buffer block, about 700 um wide
+     - the branch unit of each branch, level with its own row
+   * - centre-east
+     - middle third of the height, up to the east edge
+     - pass engine, combiner and soft demapper, with the ``llr_*`` and
+       ``apr_*`` pins at the east edge
+   * - north-east and south-east
+     - clear of every edge that has used pins
+     - soft-symbol macro in the north-east, channel-state macro in the
+       south-east
+   * - register port
+     - north edge, east half
+     - register port, register file and counters
+
+In the buffer block rows 0 and 2 are placed in R0, with their port 0 pins
+facing south, and rows 1 and 3 in MX, facing north. Rows 0 and 1 therefore
+share one pin channel of about 170 um, and so do rows 2 and 3, while rows 0
+and 3 are flush with the north and south core edges. The block is
+2 x 683.10 + 60 = 1,426 um wide, and its four rows and two channels take
+4 x 416.54 + 2 x 170 = 2,006 um of height, which fits the planned 2,090 um
+core and leaves about 80 um between the unused port 1 edges of rows 1 and 2.
+
+Macros stand at least 60 um apart wherever their pins face each other, and
+soft placement blockages keep standard cells out of the mouths of the pin
+channels.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+   * - ``laneN_*``
+     - west, lane 0 northmost, each lane level with its branch
+   * - ``llr_*`` and ``apr_*``
+     - east, middle
+   * - ``reg_*``
+     - north, east half
+   * - ``clk_core`` and ``core_rst_n``
+     - south, centre
+   * - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - south
+
+Power and routing
+~~~~~~~~~~~~~~~~~
+
+The power grid uses the met1 rails of the standard-cell rows, vertical met4
+straps and horizontal met5 straps. Over every macro met5 straps are connected
+to the macro's met4 ``vccd1`` and ``vssd1`` pins on the core supply nets.
+Signals route on met1 to met5.
+
+Static IR drop must be at most 3% on each rail. The analysis counts each SRAM
+at 3 mW more than its Liberty power.
