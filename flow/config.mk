@@ -1,0 +1,81 @@
+# Pinite-TEQ flow settings
+
+export DESIGN_NAME = pinite_teq
+export DESIGN_NICKNAME = pinite_teq
+export PLATFORM = sky130hd
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+export FLOW_SCRIPTS_DIR = $(PROJECT_ROOT)/flow/scripts
+FLOW_SCRIPTS = $(FLOW_SCRIPTS_DIR)
+export MACRO_VIEWS ?= $(PROJECT_ROOT)/build/flow/macros
+KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+# Sources
+export PINITE_PACKAGE ?= $(PROJECT_ROOT)/rtl/pinite_teq_pkg.sv
+DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(PROJECT_ROOT)/design.json"))["files"]))')
+export VERILOG_FILES = $(PINITE_PACKAGE) $(addprefix $(PROJECT_ROOT)/,$(filter-out rtl/pinite_teq_pkg.sv,$(DESIGN_FILES)))
+export SYNTH_HDL_FRONTEND = slang
+
+# Constraints
+export SDC_FILE = $(PROJECT_ROOT)/flow/constraints/pinite_teq_func.sdc
+export PINITE_SDC = $(SDC_FILE)
+export PINITE_FLOW = 1
+export ABC_CLOCK_PERIOD_IN_PS = 13333
+
+# Macros
+SRAM_512 = sky130_sram_2kbyte_1rw1r_32x512_8
+SRAM_256 = sky130_sram_1kbyte_1rw1r_32x256_8
+export ADDITIONAL_LEFS = $(MACRO_VIEWS)/$(SRAM_512).lef $(MACRO_VIEWS)/$(SRAM_256).lef
+export ADDITIONAL_LIBS = $(MACRO_VIEWS)/$(SRAM_512)_TT_1p8V_25C.lib $(MACRO_VIEWS)/$(SRAM_256)_TT_1p8V_25C.lib
+export ADDITIONAL_GDS = $(MACRO_VIEWS)/$(SRAM_512).gds $(MACRO_VIEWS)/$(SRAM_256).gds
+
+# Corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# Repeatable runs
+export NUM_CORES = 8
+export OR_SEED = 1
+export SYNTH_REPEATABLE_BUILD = 1
+export SKIP_REPORT_METRICS = 1
+
+# Synthesis
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+
+# Floorplan
+export PINITE_UTILIZATION = 46
+export PINITE_ASPECT = 1.6
+export CORE_UTILIZATION = $(PINITE_UTILIZATION)
+export CORE_ASPECT_RATIO = 0.625
+export CORE_MARGIN = 10
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export PINITE_PINS_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export MACRO_PLACE_HALO = 10 10
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tap.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export MAX_ROUTING_LAYER = met5
+
+# Scan
+export PINITE_SCAN_CHAINS = 16
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+
+# Placement
+export PLACE_DENSITY = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/conb_padding.tcl
+
+# Clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/conb_padding.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.05
+export SETUP_SLACK_MARGIN = 0.0
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
