@@ -145,7 +145,7 @@ Ports
      - in
      - 1
      - static
-     - 1 in scan modes
+     - 1 in scan test (shift and capture)
    * - ``scan_en``
      - in
      - 1
@@ -180,7 +180,9 @@ Registers
 
 Addresses are register numbers. Unmapped addresses read as zero and ignore
 writes. Configuration is copied into a block slot when that block's first
-pass starts, so a write during a pass affects the next block to start.
+pass starts, so a write during a pass affects the next block to start. The
+branch mask is the exception, because a block takes it when the block opens
+(see the block assembler in ``doc/specification.rst``).
 
 .. list-table::
    :header-rows: 1
