@@ -672,15 +672,15 @@ Every flop is on one of 16 scan chains of near-equal length, from
   placed between the two flops.
 - No chain ends on the first stage of a synchronizer, which keeps the
   scan-out wire off that flop's output.
-- The reset synchronizers pass their reset ports straight through while
-  ``test_mode`` is 1. Shifting a 0 through a synchronizer's flops then clears
-  nothing, as long as the tester holds the reset ports high.
+- The flops of a reset synchronizer are on the chains like any other.
+  Because the synchronizer passes its port straight through in ``shift``,
+  shifting a 0 through them clears nothing.
 
 Clock trees
 ~~~~~~~~~~~
 
-The ``clk_core`` tree starts at the south pin and reaches every register and
-every macro clock pin in use, about 9,000 flops (planned). Its insertion delay
+The ``clk_core`` tree starts at the south pin and reaches every core-domain
+register and every macro clock pin in use, about 9,000 flops (planned). Its insertion delay
 must lie between 3.2 and 3.5 ns at ``ss_100C_1v60``, with a delay padded at
 the root if the natural tree is shorter, and its skew must be at most 0.6 ns,
 both measured at every register and macro clock pin. The port budgets count
@@ -696,7 +696,6 @@ Each of the eight Gray pointer buses must have a bit-to-bit skew of at most
 each launch flop to the D pin of the matching first synchronizer flop. The
 launch flops and the first-stage flops of each bus are therefore placed
 together in the lane strip.
-
 
 Timing budgets
 --------------
