@@ -48,7 +48,7 @@ gds: views
 report-place:
 	cd $(RESULTS) && RESULTS_DIR=$(CURDIR)/$(RESULTS) PINITE_SDC=$(CURDIR)/flow/constraints/pinite_teq_func.sdc \
 	  PINITE_FLOW=1 MACRO_VIEWS=$(CURDIR)/build/flow/macros \
-	  $(OPENROAD) -exit -no_init -threads 8 $(CURDIR)/flow/scripts/report_placed.tcl \
+	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads 8 $(CURDIR)/flow/scripts/report_placed.tcl \
 	  | tee $(CURDIR)/$(LOGS)/report_placed.log
 
 # Floorplan and scan targets on the placed design

@@ -2,6 +2,18 @@
   "top": "pinite_teq",
   "files": [
     "rtl/pinite_teq_pkg.sv",
+    "rtl/block_assembler.sv",
+    "rtl/sram_512x32.sv",
+    "rtl/block_buffer.sv",
+    "rtl/clock_mux.sv",
+    "rtl/sync_2ff.sv",
+    "rtl/lane_fifo.sv",
+    "rtl/register_file.sv",
+    "rtl/register_port.sv",
+    "rtl/reset_sync.sv",
+    "rtl/ring_writer.sv",
+    "rtl/soft_mapper.sv",
+    "rtl/sram_256x32.sv",
     "rtl/pinite_teq.sv"
   ],
   "inc": [],

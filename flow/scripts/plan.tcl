@@ -45,11 +45,14 @@ proc ::plan::top_above {y} {
   return [expr {ceil(($y - $sram_offset) / $sram_pitch - 1e-9) * $sram_pitch + $sram_offset}]
 }
 
-proc ::plan::site_x {x} {
+proc ::plan::site_x {x {rounding round}} {
   lassign [core] lx
   set site [microns [[lindex [[ord::get_db_block] getRows] 0] getSpacing]]
-  return [expr {$lx + round(($x - $lx) / $site) * $site}]
+  return [expr {$lx + [$rounding [expr {($x - $lx) / $site - 1e-9}]] * $site}]
 }
+
+proc ::plan::round {x} { return [expr {round($x)}] }
+proc ::plan::ceil {x} { return [expr {ceil($x)}] }
 
 # Bottom edge of each buffer row, branch 0 northmost
 proc ::plan::buffer_rows {} {
@@ -81,5 +84,5 @@ proc ::plan::buffer_columns {} {
   lassign [core] lx
   lassign [master_size $buffer_macro] width
   set west [site_x [expr {$lx + $lane_strip}]]
-  return [list $west [site_x [expr {$west + $width + $column_gap}]]]
+  return [list $west [site_x [expr {$west + $width + $column_gap}] ceil]]
 }
