@@ -4,10 +4,8 @@ Pinite-TEQ integration
 Pinite-TEQ is delivered as one hard block, ``pinite_teq``, placed between the
 four lane receivers on its west side and the turbo decoder on its east side.
 It runs on a 75 MHz core clock, takes four asynchronous lane clocks and an
-asynchronous register clock, and contains ten SRAM macros. This page lists
-what you receive and what the block expects from the chip around it. The
-behaviour at the ports is defined in ``doc/specification.rst`` and
-``doc/interface.rst``.
+asynchronous register clock, and contains ten SRAM macros. The behaviour at
+the ports is defined in ``doc/specification.rst`` and ``doc/interface.rst``.
 
 Hand-off views
 --------------
@@ -35,9 +33,10 @@ Hand-off views
      - ``pinite_teq_west_pins.csv``, one row for each lane pin with its lane
        and its position on the west edge in um
 
-The Makefile builds every view from a clean checkout with the installed tools.
-The routed database, GDS, SPEF and netlist are build results and are not
-committed.
+The views are built under ``build/`` from the checkout and the installed
+tools. The Makefile builds the GDS (``make gds``), and its target for the
+other hand-off views is planned. The routed database, GDS, SPEF and netlist
+are build results and are not committed.
 
 The supply nets are ``VDD`` and ``VSS``, with their pins on the block's met5
 straps. The block routes signals on met1 to met5, so chip-level signals must
