@@ -91,7 +91,14 @@
       "tests/cases"
     ],
     "seconds": 40,
-    "plusargs": []
+    "plusargs": [
+      "+test=qpsk",
+      "+test=qam16",
+      "+test=workload",
+      "+test=workload_slow",
+      "+test=throughput"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/pinite_teq_model.py",
