@@ -61,10 +61,11 @@ module soft_mapper
   logic               square_slot;
   logic [7:0]         square_index;
   logic signed [11:0] square_mean [2];
-  logic [22:0]        square [2];
+  logic [9:0]         magnitude [2];
+  logic [19:0]        square [2];
 
-  logic [23:0]        energy;
-  logic [11:0]        energy_scaled;
+  logic [20:0]        energy;
+  logic [8:0]         energy_scaled;
   logic [7:0]         variance;
 
   // Register the a priori port
@@ -163,7 +164,13 @@ module soft_mapper
     end
   end
 
-  // Square the mean components
+  // Square the mean components, as magnitudes because |s| is at most 972
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      magnitude[c] = mean[c][11] ? 10'(-mean[c]) : mean[c][9:0];
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       square_valid <= 1'b0;
@@ -178,15 +185,15 @@ module soft_mapper
       square_index <= mean_index;
       for (int c = 0; c < 2; c++) begin
         square_mean[c] <= mean[c];
-        square[c] <= 23'(mean[c] * mean[c]);
+        square[c] <= magnitude[c] * magnitude[c];
       end
     end
   end
 
   // Compute the variance and drive the memory pins
   assign energy = {1'b0, square[0]} + {1'b0, square[1]};
-  assign energy_scaled = 12'(energy >> 12);
-  assign variance = energy_scaled > 12'd255 ? 8'd0 : 8'(12'd255 - energy_scaled);
+  assign energy_scaled = 9'(energy >> 12);
+  assign variance = energy_scaled[8] ? 8'd0 : 8'd255 - energy_scaled[7:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
