@@ -43,18 +43,11 @@ set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 10.0 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 
-# Functional outputs, which toggle during shift, at their functional budgets
-set_output_delay {*}$outside -max 6.0 [get_ports llr_*]
-set_output_delay {*}$outside -min 0.0 [get_ports llr_*]
-set_output_delay {*}$outside -max 8.0 [get_ports {reg_ack reg_rdata[*]}]
-set_output_delay {*}$outside -min 0.0 [get_ports {reg_ack reg_rdata[*]}]
+# Hold the functional inputs still, as the tester does during shift. In this mode they reach only the
+# unselected inputs of scan flops, and the lane and register clock ports are not clocks here.
+set functional_inputs [get_ports {lane*_clk lane*_valid lane*_data[*] lane*_marker apr_* reg_clk reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set_case_analysis 0 $functional_inputs
 
-# Functional inputs, which reach only the unselected inputs of scan flops here
-set lane_inputs [get_ports {lane*_valid lane*_data[*] lane*_marker}]
-set_input_delay {*}$outside -max 18.0 $lane_inputs
-set_input_delay {*}$outside -min 2.0 $lane_inputs
-set_input_delay {*}$outside -max 6.7 [get_ports apr_*]
-set_input_delay {*}$outside -min 0.0 [get_ports apr_*]
-set register_inputs [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
-set_input_delay {*}$outside -max 8.0 $register_inputs
-set_input_delay {*}$outside -min 0.0 $register_inputs
+# Bound the functional outputs by one functional core period. They follow the shifting flops and
+# are not observed during shift, so they have no budget of their own in this mode.
+set_max_delay 13.333 -to [get_ports {llr_* reg_ack reg_rdata[*]}]
