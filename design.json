@@ -96,7 +96,14 @@
       "+test=qam16",
       "+test=workload",
       "+test=workload_slow",
-      "+test=throughput"
+      "+test=throughput",
+      "+test=resets",
+      "+test=reset_sweep",
+      "+test=registers",
+      "+test=stop",
+      "+test=config",
+      "+test=lanes",
+      "+test=phase"
     ],
     "timescale": "1ns/1ps"
   },

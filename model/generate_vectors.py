@@ -72,8 +72,10 @@ class BlockSpec:
 
 class Scenario:
     def __init__(self, name, seed, lane_ps=LANE_PS, skews=(0, 7, 15, 24), phases=(0.0, 0.3, 0.6, 0.15),
-                 drift=0.0004, noise=7.0, amplitude=190.0, watchdog_us=400, drain=1400, flags=0):
+                 drift=0.0004, noise=7.0, amplitude=190.0, watchdog_us=400, drain=1400, flags=0,
+                 lane_start_ps=LANE_START_PS):
         self.name = name
+        self.lane_start_ps = lane_start_ps
         self.rng = random.Random(seed)
         self.lane_ps = lane_ps
         self.skews = skews
@@ -90,12 +92,14 @@ class Scenario:
         self.flags = flags
         self.extra = {"DESKEW_ERRORS": 0, "FRAMING_ERRORS": 0, "RING_OVERFLOWS": 0}
         self.window = None
+        self.trigger_cycle = 0.0
+        self.queued = 0
         self.position = 0
         self.checks = []
 
     # Stream building
 
-    def block(self, modulation=0, mask=0xF, zero=False, missing=(), silent=(), discard=None, apr_zero=False):
+    def block(self, modulation=0, mask=None, zero=False, missing=(), silent=(), discard=None, apr_zero=False):
         data = self.transmitter.block(modulation, zero)
         spec = BlockSpec(data, mask, missing, silent, discard, apr_zero)
         spec.position = self.position
@@ -114,7 +118,7 @@ class Scenario:
         return self.skews[0] + block.position + symbol
 
     def lane_time_ps(self, lane, index):
-        return LANE_START_PS + self.phases_ps[lane] + index * self.lane_ps
+        return self.lane_start_ps + self.phases_ps[lane] + index * self.lane_ps
 
     def core_cycle(self, time_ps):
         return time_ps / CORE_PS
@@ -126,25 +130,59 @@ class Scenario:
 
     def act(self, trigger, op, a=0, b=0, c=0):
         self.actions.append((trigger, op, a, b, c))
+        if 0 < trigger < AT_RECORD:
+            self.trigger_cycle = self.index_cycle(trigger)
+            self.queued = 0
+        if op in (OP_WRITE, OP_READ, OP_READ_SAVE, OP_READ_SAME, OP_PRINT, OP_COUNT_READ):
+            self.queued += 1
+        if op == OP_DELAY:
+            self.trigger_cycle += c / CORE_PS
 
     def write(self, trigger, address, data):
         self.act(trigger, OP_WRITE, 0, address, data)
         if trigger < AT_RECORD:
-            self.writes.append((self.index_cycle(trigger), address, data))
+            # each access queued ahead of this one takes about 12 core cycles
+            self.writes.append((self.trigger_cycle + 12 * (self.queued - 1), address, data))
 
     def read(self, trigger, address, expect, mask=0xFFFFFFFF):
         self.act(trigger, OP_READ, mask, address, expect)
 
-    def reset(self, trigger, mask, length_ps, delay_ps=0):
+    def reset(self, trigger, mask, length_ps=125000, delay_ps=0, during=(), read_after=(0x00, 0x50544551),
+              apriori_after=True):
+        """Assert resets at a lane-0 word, hold them, release, then access every port at once."""
+        start_ps = self.lane_time_ps(0, trigger) + delay_ps
         if delay_ps:
             self.act(trigger, OP_DELAY, 0, 0, delay_ps)
             trigger = 0
         self.act(trigger, OP_ASSERT, mask)
-        self.act(0, OP_DELAY, 0, 0, length_ps)
+        held = 0
+        for address, data in during:
+            self.act(0, OP_DELAY, 0, 0, 20000)
+            self.act(0, OP_WRITE, 0, address, data)
+            held += 20000
+        self.act(0, OP_DELAY, 0, 0, length_ps - held)
         self.act(0, OP_RELEASE, mask)
+        if apriori_after:
+            self.act(0, OP_APR_LONE, 1, 1)
+        if read_after:
+            self.read(0, read_after[0], read_after[1], read_after[2] if len(read_after) > 2 else 0xFFFFFFFF)
+        end_cycle = self.core_cycle(start_ps + length_ps)
         if mask & RESET_CORE:
-            start = self.core_cycle(self.lane_time_ps(0, trigger) + delay_ps)
-            self.resets.append((start, start + length_ps / CORE_PS))
+            self.resets.append((self.core_cycle(start_ps), end_cycle))
+        for address, data in during:
+            self.writes.append((end_cycle + 3 - WRITE_LATENCY[0], address, data))
+
+    def derive_masks(self):
+        for spec in self.blocks:
+            if spec.mask is not None:
+                continue
+            opened = self.open_cycle(spec)
+            since = max([end for start, end in self.resets if end < opened], default=0.0)
+            mask = 0xF
+            for time, address, data in self.writes:
+                if address == 0x03 and since < time < opened:
+                    mask = data & 0xF
+            spec.mask = mask
 
     # Lane streams
 
@@ -213,6 +251,10 @@ class Scenario:
         return passes, dropped
 
     def build(self):
+        if getattr(self, "reset_between", None) is not None and not self.resets:
+            self.build_schedule_only()
+            place_reset_between(self)
+        self.derive_masks()
         low, dropped_low = self.schedule((READY_LATENCY[0], WRITE_LATENCY[1]))
         high, dropped_high = self.schedule((READY_LATENCY[1], WRITE_LATENCY[0]))
         reset_starts = [s for s, _ in self.resets]
@@ -248,6 +290,10 @@ class Scenario:
         if getattr(self, "finish", None):
             self.add_end_checks(*self.finish)
 
+    def build_schedule_only(self):
+        self.derive_masks()
+        self.passes, _ = self.schedule((READY_LATENCY[0], WRITE_LATENCY[1]))
+
     def check_margins(self, low, high):
         firsts = [p.start for p in low + high if p.index == 0]
         for time, address, data in self.writes:
@@ -262,7 +308,7 @@ class Scenario:
                 continue
             for spec in self.blocks:
                 opened = self.open_cycle(spec)
-                if abs(opened - time) < MARGIN or abs(opened + 32 * self.lane_ps / CORE_PS - time) < 10:
+                if abs(opened - time) < MARGIN:
                     raise SystemExit(f"{self.name}: branch-enable write at {time:.0f} races block "
                                      f"{spec.data.index} opening at {opened:.0f}")
 
@@ -279,25 +325,27 @@ class Scenario:
 
     # Expected counters over the last segment
 
-    def final_counts(self):
-        last = [p for p in self.passes if p.segment == len(self.resets)]
+    def final_counts(self, since):
+        last = [p for p in self.passes if p.segment == len(self.resets) and p.start > since]
         counts = {
             "BLOCKS_DONE": sum(1 for p in last if p.last),
             "PASSES_DONE": len(last),
             "FALLBACK_PASSES": sum(1 for p in last if p.fallback),
         }
-        after = self.resets[-1][1] if self.resets else 0
+        after = max([self.resets[-1][1] if self.resets else 0, since])
         for name in ("DESKEW_ERRORS", "FRAMING_ERRORS", "RING_OVERFLOWS"):
             counts[name] = sum(1 for spec in self.blocks
                                if spec.discard == name and self.open_cycle(spec) > after)
+        counts["FRAMING_ERRORS"] += sum(1 for spec in self.blocks
+                                        if getattr(spec, "framing_after", False) and self.open_cycle(spec) > after)
         counts["RING_OVERFLOWS"] += len(self.dropped)
         return counts
 
-    def end_checks(self, status=0x0F, skip=()):
-        self.finish = (status, skip)
+    def end_checks(self, status=0x0F, skip=(), since=0):
+        self.finish = (status, skip, since)
 
-    def add_end_checks(self, status, skip):
-        counts = self.final_counts()
+    def add_end_checks(self, status, skip, since):
+        counts = self.final_counts(since)
         for name, value in counts.items():
             if name in skip:
                 continue
@@ -336,7 +384,7 @@ class Scenario:
                 f.write(f"{w:08x}\n")
         script = [0x50545331, CORE_PS, self.lane_ps, REG_PS] + list(self.phases_ps)
         script += [len(lanes[0]), len(self.passes), len(self.actions), self.watchdog_us, self.drain, self.flags,
-                   LANE_START_PS, RELEASE_PS]
+                   self.lane_start_ps, RELEASE_PS]
         for action in self.actions:
             script += [action[0] & 0xFFFFFFFF, action[1], action[2] & 0xFFFFFFFF, action[3] & 0xFFFFFFFF,
                        action[4] & 0xFFFFFFFF]
@@ -424,10 +472,265 @@ def build_throughput(s):
     s.end_checks()
 
 
+def scenario_resets():
+    s = Scenario("resets", 16, skews=(0, 6, 13, 20), watchdog_us=700)
+    s.write(0, 0x04, 90)
+    blocks = []
+    for k in range(16):
+        discard = "lane" if k in (5, 7, 9, 11) else None
+        blocks.append(s.block(0, discard=discard))
+
+    # core reset alone, with a write held through it and checks of the reset values
+    s.reset(s.lane0_index(blocks[2], 128), RESET_CORE, during=[(0x05, 200)], read_after=(0x05, 200, 0xFF))
+    s.read(0, 0x04, 128, 0xFF)
+    s.read(0, 0x02, 0x6, 0xF)
+
+    # each lane reset alone, with two complete blocks iterating
+    for lane, k in zip((1, 0, 2, 3), (5, 7, 9, 11)):
+        s.act(s.lane0_index(blocks[k], 128), OP_NOTE, 100 + lane)
+        s.reset(s.lane0_index(blocks[k], 128), RESET_LANE[lane], read_after=(0x02, 0x6, 0xF))
+
+    # register reset alone, cutting an access in flight
+    s.act(s.lane0_index(blocks[13], 100), OP_READ, 0, 0x21, 0)
+    s.act(0, OP_DELAY, 0, 0, 30000)
+    s.act(0, OP_ASSERT, RESET_REG)
+    s.act(0, OP_DELAY, 0, 0, 60000)
+    s.act(0, OP_RELEASE, RESET_REG)
+    s.act(0, OP_APR_LONE, 1, 1)
+    s.read(0, 0x00, 0x50544551)
+    s.read(0, 0x05, 200, 0xFF)
+    s.end_checks()
+    return s
+
+
+def scenario_reset_sweep():
+    s = Scenario("reset_sweep", 17, skews=(0, 9, 4, 17), watchdog_us=900, lane_start_ps=6000000)
+    rng = random.Random(170)
+
+    # random configuration before traffic, later wiped by the core resets
+    s.write(0, 0x04, rng.randrange(60, 200))
+    s.write(0, 0x05, rng.randrange(200, 256))
+    s.write(0, 0x09, (rng.randrange(-200, 200) & 0xFFFF) | ((rng.randrange(-200, 200) & 0xFFFF) << 16))
+    s.write(0, 0x02, 0x6)
+    plan = []
+    k = 0
+    # lane resets alone, released at six phases across a lane word
+    for step in range(6):
+        plan.append(("lane", k, step))
+        k += 2
+    # core reset alone and all resets together, at six phases each
+    for step in range(6):
+        plan.append(("core" if step % 2 == 0 else "all", k, step))
+        k += 3
+    total = k + 2
+    lane_blocks = {entry[1] for entry in plan if entry[0] == "lane"}
+    blocks = [s.block(0, discard="lane" if i in lane_blocks else None) for i in range(total)]
+    for kind, index, step in plan:
+        delay = int(step * s.lane_ps / 6) + 700
+        trigger = s.lane0_index(blocks[index], 120)
+        s.act(trigger, OP_NOTE, 200 + step)
+        if kind == "lane":
+            s.reset(trigger, RESET_LANE[step % 4], delay_ps=delay)
+        elif kind == "core":
+            s.reset(trigger, RESET_CORE, delay_ps=delay)
+        else:
+            s.reset(trigger, 63, delay_ps=delay)
+    s.end_checks()
+    return s
+
+
+def scenario_registers():
+    s = Scenario("registers", 18, skews=(0, 5, 10, 15), watchdog_us=700, lane_start_ps=20000000)
+
+    # reset values
+    for address, value, mask in ((0x00, 0x50544551, 0xFFFFFFFF), (0x01, 0x40 | model.TAPS, 0xFF), (0x02, 0x6, 0xF),
+                                 (0x03, 0xFF, 0xFF), (0x04, 128, 0xFF), (0x05, 255, 0xFF),
+                                 (0x06, 0x00100001, 0xFFFFFFFF), (0x08, 0x1000, 0xFFFFFFFF), (0x09, 0, 0xFFFFFFFF),
+                                 (0x0A, 0, 0xFFFFFFFF), (0x10, 0, 0xFF), (0x20, 0, 0xFFFFFFFF),
+                                 (0x21, 0, 0xFFFFFFFF), (0x22, 0, 0xFFFF), (0x23, 0, 0xFFFF), (0x24, 0, 0xFFFF),
+                                 (0x25, 0, 0xFFFF), (0x26, 0, 0xFFFF), (0x28, 0, 0xFFFF), (0x29, 1024, 0x7FF),
+                                 (0x30, 0, 0xFFF), (0x31, 0, 0xFFF), (0x32, 0, 0xFFF), (0x33, 0, 0xFFF)):
+        s.read(0, address, value, mask)
+
+    # iterations clamp to 2 and 3
+    for data, value in ((0x2, 0x4), (0x8, 0x6), (0x0, 0x4), (0xF, 0x7), (0x1, 0x5), (0x6, 0x6)):
+        s.write(0, 0x02, data)
+        s.read(0, 0x02, value, 0xF)
+
+    # field widths and read-only registers
+    s.write(0, 0x04, 0x1FF)
+    s.read(0, 0x04, 0xFF, 0xFF)
+    s.write(0, 0x04, 128)
+    s.write(0, 0x09, 0x0123FEDC)
+    s.read(0, 0x09, 0x0123FEDC)
+    s.write(0, 0x09, 0)
+    s.write(0, 0x03, 0x5)
+    s.read(0, 0x03, 0xF5, 0xFF)
+    s.write(0, 0x03, 0xF)
+    s.read(0, 0x03, 0xFF, 0xFF)
+    for address in (0x00, 0x01, 0x10, 0x28):
+        s.write(0, address, 0xFFFFFFFF)
+    s.read(0, 0x00, 0x50544551)
+    s.read(0, 0x01, 0x40 | model.TAPS, 0xFF)
+    s.read(0, 0x10, 0, 0xFF)
+    s.read(0, 0x28, 0, 0xFFFF)
+
+    # unmapped addresses read as zero and ignore writes
+    for address in (0x07, 0x08 + model.TAPS, 0x0F, 0x11, 0x1F, 0x2A, 0x2F, 0x34, 0x80, 0xFF):
+        if 0x08 <= address < 0x10 and address - 0x08 < model.TAPS:
+            continue
+        s.write(0, address, 0xFFFFFFFF)
+        s.read(0, address, 0)
+    s.act(0, OP_SYNC)
+
+    blocks = [s.block(0) for _ in range(6)]
+    # a write during a pass reaches the next block to start
+    s.write(s.lane0_index(blocks[2], 150), 0x04, 80)
+    s.write(s.lane0_index(blocks[2], 150), 0x05, 240)
+    # counters read while they count
+    for k in (1, 2, 3, 4):
+        s.act(s.lane0_index(blocks[k], 40), OP_COUNT_READ, 0, 0x21)
+        s.act(s.lane0_index(blocks[k], 90), OP_COUNT_READ, 0, 0x20)
+    s.gap(2600)
+    idle = s.lane0_index(blocks[5], 256 + 2200)
+    s.act(idle, OP_NOTE, 300)
+
+    # a clearing write inside a flood of dropped a priori words
+    s.act(idle, OP_FLOOD_CLEAR, 200, 0, 60)
+    s.act(0, OP_SYNC)
+    # every counter clears on a write, whatever the data
+    for address in (0x20, 0x21, 0x22, 0x23, 0x24, 0x26, 0x29, 0x30, 0x31, 0x32, 0x33):
+        s.write(0, address, 0x5A5A5A5A)
+    for address, value, mask in ((0x20, 0, 0xFFFFFFFF), (0x21, 0, 0xFFFFFFFF), (0x22, 0, 0xFFFF), (0x23, 0, 0xFFFF),
+                                 (0x24, 0, 0xFFFF), (0x26, 0, 0xFFFF), (0x29, 1024, 0x7FF), (0x30, 0, 0xFFF),
+                                 (0x31, 0, 0xFFF), (0x32, 0, 0xFFF), (0x33, 0, 0xFFF)):
+        s.read(0, address, value, mask)
+    s.act(0, OP_PRINT, 0, 0x27)
+    s.act(0, OP_SYNC)
+    for _ in range(4):
+        s.block(0)
+    s.cleared_at = s.index_cycle(idle) + 400
+    s.end_checks(since=s.cleared_at)
+    return s
+
+
+def scenario_stop():
+    s = Scenario("stop", 19, skews=(0, 6, 13, 20), watchdog_us=900)
+    for _ in range(4):
+        s.block(0)
+    # lanes stop mid-stream, every block's last pass must still come out
+    s.gap(1500)
+    for _ in range(2):
+        s.block(0)
+    # two discarded blocks in a row: lane 0 loses its markers, the next one is a framing error
+    s.block(0, missing=(0,), discard="DESKEW_ERRORS")
+    s.block(0, missing=(0,), discard="DESKEW_ERRORS")
+    recovered = s.block(0)
+    recovered.framing_after = True
+    s.block(0)
+    # a block of zero samples with no a priori, then one with strong a priori
+    s.block(0, zero=True, apr_zero=True)
+    for _ in range(2):
+        s.block(0)
+    s.block(0, zero=True)
+    for _ in range(3):
+        s.block(0)
+    s.sign_check_from = 12
+    s.end_checks()
+    return s
+
+
+def scenario_config():
+    s = Scenario("config", 20, skews=(0, 8, 3, 14), watchdog_us=900)
+    blocks = []
+    for k in range(18):
+        blocks.append(s.block(1 if 4 <= k <= 9 else 0))
+    # modulation and iterations change while two blocks are in flight
+    s.write(s.lane0_index(blocks[4], 128), 0x02, 0x5)
+    s.write(s.lane0_index(blocks[4], 128), 0x04, 110)
+    s.write(s.lane0_index(blocks[4], 128), 0x05, 250)
+    s.read(s.lane0_index(blocks[4], 160), 0x02, 0x5, 0xF)
+    # branch enable changes while blocks fill and iterate
+    s.write(s.lane0_index(blocks[6], 100), 0x03, 0x7)
+    s.read(s.lane0_index(blocks[6], 140), 0x03, 0xF7, 0xFF)
+    s.write(s.lane0_index(blocks[8], 60), 0x03, 0xF)
+    # back to QPSK at three iterations, then down to two
+    s.write(s.lane0_index(blocks[10], 128), 0x02, 0x6)
+    s.write(s.lane0_index(blocks[12], 128), 0x02, 0x4)
+    s.reset_between = 15
+    s.end_checks()
+    return s
+
+
+def place_reset_between(s):
+    # put a core reset into a gap between passes while block 15 fills
+    spec = s.blocks[s.reset_between]
+    low = s.index_cycle(s.lane0_index(spec, 40))
+    high = s.index_cycle(s.lane0_index(spec, 220))
+    busy = [(p.start - 20, p.start + 8 + 256 + 60) for p in s.passes]
+    for cycle in range(int(low), int(high)):
+        if all(not (a - 60 < cycle < b + 60) for a, b in busy):
+            trigger = int((cycle * CORE_PS - s.lane_start_ps - s.phases_ps[0]) / s.lane_ps)
+            s.reset(trigger, RESET_CORE, read_after=(0x02, 0x6, 0xF))
+            return
+    raise SystemExit("config: no gap between passes for the core reset")
+
+
+def scenario_lanes():
+    s = Scenario("lanes", 21, skews=(0, 6, 12, 18), watchdog_us=900)
+    blocks = []
+    for k in range(18):
+        silent = set()
+        if k >= 4:
+            silent.add(2)
+        if k >= 12:
+            silent.add(0)
+        discard = "DESKEW_ERRORS" if k in (4, 5) else ("silent" if k in (12, 13) else None)
+        blocks.append(s.block(0, silent=silent, discard=discard))
+    # lane 2 is silent from block 4, its branch is disabled during block 5
+    s.write(s.lane0_index(blocks[5], 128), 0x03, 0xB)
+    s.read(s.lane0_index(blocks[7], 128), 0x03, 0xBB, 0xFF)
+    # only branch 0 from block 10, lane 0 silent from block 12, then branch 1 only
+    s.write(s.lane0_index(blocks[9], 128), 0x03, 0x1)
+    s.write(s.lane0_index(blocks[13], 128), 0x03, 0x2)
+    s.read(s.lane0_index(blocks[15], 128), 0x03, 0x22, 0xFF)
+    s.end_checks()
+    return s
+
+
+def scenario_phase():
+    s = Scenario("phase", 22, skews=(0, 10, 5, 16), drift=0.0016, watchdog_us=700)
+    s.write(0, 0x02, 0x4)
+    blocks = [s.block(0) for _ in range(14)]
+    # iterations written as 4 and as 1 are stored as 3 and 2
+    s.write(s.lane0_index(blocks[6], 128), 0x02, 0x8)
+    s.read(s.lane0_index(blocks[6], 150), 0x02, 0x6, 0xF)
+    s.write(s.lane0_index(blocks[9], 128), 0x02, 0x2)
+    s.read(s.lane0_index(blocks[9], 150), 0x02, 0x4, 0xF)
+    s.sign_check_from = 1
+    s.end_checks()
+    return s
+
+
 SCENARIOS = [scenario_qpsk, scenario_qam16,
              lambda: scenario_workload("workload", 13, LANE_PS, 1),
              lambda: scenario_workload("workload_slow", 14, 41675, 0),
-             scenario_throughput]
+             scenario_throughput, scenario_resets, scenario_reset_sweep, scenario_registers, scenario_stop,
+             scenario_config, scenario_lanes, scenario_phase]
+
+
+def check_signs(s):
+    # recovery and phase-tracking runs must decide the bits of their good blocks
+    start = getattr(s, "sign_check_from", None)
+    if start is None:
+        return
+    by_index = {spec.data.index: spec for spec in s.blocks}
+    for p in s.passes:
+        spec = by_index[p.block]
+        if p.last and p.block >= start and not spec.data.zero:
+            errors, total = model.bit_errors(p.words, spec.data, p.config.modulation)
+            if errors > total // 20:
+                raise SystemExit(f"{s.name}: block {p.block} ends with {errors} of {total} bits wrong")
 
 
 def main():
@@ -441,6 +744,7 @@ def main():
         if args.only and s.name not in args.only:
             continue
         s.build()
+        check_signs(s)
         s.write_files(args.out)
         print(s.summary())
 

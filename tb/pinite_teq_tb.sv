@@ -747,8 +747,9 @@ module pinite_teq_tb;
         end
         OP_DELAY: #(real'(c) / 1000.0);
         OP_APR_LONE: begin
-          if (b != 0) present_direct();
-          else lone_requests += a;
+          if (b == 0) lone_requests += a;
+          else if (!apr_busy && apr_start_pending < 0 && lone_requests == 0) present_direct();
+          else $display("PROGRESS %0t ps a priori stream in progress, its own word is the first after the reset", $time);
         end
         OP_SYNC: while (queue.size() != 0 || host_busy) @(posedge reg_clk);
         OP_FLOOD_CLEAR: run_flood(a, c);
