@@ -5,13 +5,22 @@
     "rtl/block_assembler.sv",
     "rtl/sram_512x32.sv",
     "rtl/block_buffer.sv",
+    "rtl/channel_estimator.sv",
+    "rtl/sic_equalizer.sv",
+    "rtl/branch_unit.sv",
     "rtl/clock_mux.sv",
+    "rtl/combiner.sv",
+    "rtl/reciprocal.sv",
+    "rtl/energy_unit.sv",
+    "rtl/gain_unit.sv",
     "rtl/sync_2ff.sv",
     "rtl/lane_fifo.sv",
+    "rtl/pass_core.sv",
     "rtl/register_file.sv",
     "rtl/register_port.sv",
     "rtl/reset_sync.sv",
     "rtl/ring_writer.sv",
+    "rtl/soft_demapper.sv",
     "rtl/soft_mapper.sv",
     "rtl/sram_256x32.sv",
     "rtl/pinite_teq.sv"

@@ -68,6 +68,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 # Placement
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
+export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/conb_padding.tcl
 
 # Clock tree

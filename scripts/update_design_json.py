@@ -39,12 +39,13 @@ def visit(source):
     visiting.discard(source)
     ordered.append(source)
 
+design = json.loads(design_path.read_text())
+top = defines.get(design["top"])
 packages = [s for s in sources if re.search(r"^\s*package\s", texts[s], flags=re.M)]
-for source in packages + sources:
+for source in packages + [s for s in sources if s != top] + [top]:
     visit(source)
 
 # Rewrite the files entry
-design = json.loads(design_path.read_text())
 design["files"] = [str(s.relative_to(root)) for s in ordered]
 design_path.write_text(json.dumps(design, indent=2) + "\n")
 print(f"update_design_json: {len(ordered)} files, top file {ordered[-1].name}")
