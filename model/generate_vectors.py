@@ -433,8 +433,9 @@ def scenario_qam16():
 
 
 def scenario_workload(name, seed, lane_ps, modulation):
-    # Lane 3 leads lane 0 by 0.6 lane periods, so 32 words of skew arrive 31.4 periods apart.
-    s = Scenario(name, seed, lane_ps=lane_ps, skews=(0, 11, 21, 32), phases=(0.7, 0.2, 0.45, 0.1),
+    # Lane 3 leads lane 0 by 0.9 lane periods, so 32 words of skew arrive 31.1 periods apart and
+    # the marker stays ahead of lane 0's symbol 32 by more than the synchronizer spread.
+    s = Scenario(name, seed, lane_ps=lane_ps, skews=(0, 11, 21, 32), phases=(0.95, 0.2, 0.45, 0.05),
                  watchdog_us=500, flags=1)
     if modulation:
         s.write(0, 0x02, 0x7)

@@ -132,7 +132,7 @@ def run_pass(samples, mask, taps, soft, first, config):
     samples[b][n] = (rI, rQ), taps[b][j][k] = (I, Q), soft[n] = (sI, sQ, v).
     Returns the LLR words and the taps that the estimator stores.
     """
-    zero = (0, 0, 255)
+    zero = (0, 0, 0)
     if first:
         soft = [zero] * BLOCK_SYMBOLS
     branches = [b for b in range(BRANCHES) if (mask >> b) & 1]
