@@ -24,7 +24,7 @@ or run that covers it. Runs are named as the testbench names them
      - serious
      - A free turn slot waits at most 263 cycles, then the engine runs the
        pending pass of the block in the other slot.
-     - ``lanes_stop`` and ``discard`` (planned)
+     - ``stop``
    * - DR-2
      - At lane rate a block arrives every 799.8 cycles, so every interval
        from pass p to p+3 is near 800 cycles and the 790-cycle goal fails on
@@ -32,7 +32,7 @@ or run that covers it. Runs are named as the testbench names them
      - serious
      - A separate throughput run drives the lanes 2% fast to keep the engine
        backlogged. The sustained runs print no block figure.
-     - ``throughput``, ``workload`` and ``workload_slow`` (planned)
+     - ``throughput``, ``workload`` and ``workload_slow``
    * - DR-3
      - A change of modulation or iterations at a block boundary alters the
        block still iterating. Its a priori words are mapped and its LLRs
@@ -42,14 +42,14 @@ or run that covers it. Runs are named as the testbench names them
      - Each slot keeps its own configuration copy from its first pass, the
        soft mapper picks the copy by ``apr_block``, and a block is released
        when its pass count reaches its own iteration count.
-     - ``config_change`` (planned)
+     - ``config``
    * - DR-4
      - With one iteration no pass fits the channel, so a branch whose phase
        drifts by 180 degrees flips the signs of the combined LLRs.
      - serious
      - Iterations are 2 or 3, and ``MODE`` clamps other values. A first pass
        takes the latest fit of the other slot for each sub-block.
-     - ``phase_ramp`` and ``registers`` (planned)
+     - ``phase`` and ``registers``
    * - DR-5
      - Taps and a phase word for each sub-block need 320 words at ``TAPS`` = 4,
        more than the 256-word macro, and a 2-bit tap field cannot address
@@ -57,8 +57,8 @@ or run that covers it. Runs are named as the testbench names them
      - serious
      - The estimator stores the taps already rotated by the sub-block phase,
        and the gains are recomputed from the taps.
-     - ``make synth-taps`` at ``TAPS`` = 4, and the testbench at ``TAPS`` = 4
-       (planned)
+     - trial synthesis at ``TAPS`` = 4 (``make synth-taps``), and the
+       testbench with vectors generated at ``TAPS`` = 4 (planned)
    * - DR-6
      - During scan shift a 0 shifted through the core reset synchronizer
        clears about 9,000 flops and the chain data with them.
@@ -75,7 +75,7 @@ or run that covers it. Runs are named as the testbench names them
      - Readiness and deskew count only the branches of the block's mask, and
        a new mask applies at the next marker on a branch of the old or the
        new mask (see DR-14).
-     - ``silent_lane`` (planned)
+     - ``lanes``
    * - DR-8
      - A lane reset returns the write pointer to 0 while the read pointer
        stays, so the core reads stale words. Released during a drain, the
@@ -84,7 +84,7 @@ or run that covers it. Runs are named as the testbench names them
      - Each side's reset is synchronized into the other domain and clears
        both pointers. The branch is unaligned until its next marker, and each
        reset lasts at least 125 ns.
-     - ``lane_reset``, ``core_reset`` and ``resets`` (planned)
+     - ``resets`` and ``reset_sweep``
    * - DR-9
      - The ceiling of 76,000 cells with the sign-off ratio of 1.5 lets a
        netlist of 114,000 cells pass, three times the estimate.
@@ -92,7 +92,8 @@ or run that covers it. Runs are named as the testbench names them
      - Not changed. The ceiling is a guard against runaway growth. The size
        is judged by the count at the first synthesis for ``TAPS`` = 2, 3 and
        4, recorded in ``runs/cell_count.rst``.
-     - ``make synth-taps``, ``runs/cell_count.rst`` (planned)
+     - trial synthesis (``make synth-taps``), recorded in
+       ``runs/cell_count.rst`` (planned)
    * - DR-10
      - With the core tree at 2.5 ns and the decoder's at 3.5 ns, ``llr_data``
        changes 3.26 ns after the common edge, about 0.3 ns inside the
@@ -108,35 +109,35 @@ or run that covers it. Runs are named as the testbench names them
      - serious
      - A fit below ``FLOOR_ENERGY`` or ``FLOOR_TAP`` stores the slot's
        initial taps instead.
-     - ``silent_block`` (planned)
+     - ``stop``
    * - DR-12
      - A branch-enable write changes the mask of blocks that are already
        filling or iterating.
      - serious
      - The mask is latched when the block opens and stays with the block
        until its release.
-     - ``config_change`` (planned)
+     - ``config``
    * - DR-13
      - A lane reset erases the start addresses of blocks that are already
        complete.
      - serious
      - A lane reset discards only the block still filling on its branch.
-     - ``lane_reset`` (planned)
+     - ``resets``
    * - DR-14
      - With all lanes of the applied mask silent, no marker arrives on them
        and a new branch enable can never take effect.
      - serious
      - A new mask applies at a marker on any branch of the old or the new
        mask.
-     - ``silent_lane`` (planned)
+     - ``lanes``
    * - DR-15
      - The decoder cannot tell which pass of a block it is receiving, for
        example after a fallback pass.
      - serious
      - ``llr_first`` marks symbol 0 of every pass, and ``llr_pass`` and
        ``llr_last_pass`` are required outputs.
-     - every run, which checks every LLR word and its qualifiers against the
-       reference model (planned)
+     - every run, whose checker compares the qualifiers of every pass with
+       the model, and ``config``, which checks them on every word
    * - DR-16
      - The throughput figure took the best interval, so a schedule that
        sometimes runs slow could still pass.
@@ -144,4 +145,4 @@ or run that covers it. Runs are named as the testbench names them
      - The throughput run prints the largest interval from pass p to p+3
        while the engine is backlogged and checks that a block was waiting at
        every first-pass slot.
-     - ``throughput`` (planned)
+     - ``throughput``
