@@ -32,7 +32,7 @@ Nothing is closed yet, and the design is not signed off. Every target above is o
 
 ## Documents
 
-The documents are in `doc/` (start at `doc/index.rst`). The behaviour, numbers, floorplan and clocking are in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, the design review in `doc/design_review.rst` and the notes for chip integration in `doc/integration.rst`.
+The documents are in `doc/` (start at `doc/index.rst`). The behaviour, numbers, floorplan and clocking are in `doc/specification.rst`, the ports and registers in `doc/interface.rst`, the testbench and its runs in `doc/verification.rst`, the design review in `doc/design_review.rst` and the notes for chip integration in `doc/integration.rst`. The floorplan sizes measured from the netlist go in `doc/floorplan.rst`.
 
 ## Tools
 
