@@ -70,6 +70,7 @@ export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
 export PRE_RESIZE_TCL = $(FLOW_SCRIPTS)/pre_resize.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/conb_padding.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
 
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/conb_padding.tcl

@@ -126,6 +126,11 @@ for name, (orientation, branch, column) in macros.items():
     offset = (uy - 0.8) / 6.9 - round((uy - 0.8) / 6.9)
     report(abs(offset) * 6.9 < 0.006, f"top edge of {name}", f"{uy:.3f} um, expected 0.8 um above a multiple of 6.9 um")
 
+names = sorted(boxes)
+overlaps = [f"{a} and {b}" for i, a in enumerate(names) for b in names[i + 1:]
+            if boxes[a][0] < boxes[b][2] and boxes[b][0] < boxes[a][2] and boxes[a][1] < boxes[b][3] and boxes[b][1] < boxes[a][3]]
+report(len(boxes) == len(macros) and not overlaps, "macros overlap nothing", ", ".join(overlaps) or f"{len(boxes)} macros")
+
 rows = [boxes.get(f"u_block_buffer_{branch}/u_ram_even/u_macro") for branch in range(4)]
 if all(rows):
     report(core_uy - rows[0][3] <= expected["flush"], "row 0 flush with the north core edge", f"{core_uy - rows[0][3]:.2f} um")
@@ -237,6 +242,10 @@ for inst in block.getInsts():
         if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None:
             unconnected.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
 report(not unconnected, "every supply pin on a net", ", ".join(unconnected[:5]) or "yes")
+for net in ("VDD", "VSS"):
+    supply = block.findNet(net)
+    pins = [pin for bterm in (supply.getBTerms() if supply else []) for pin in bterm.getBPins()]
+    report(bool(pins), f"{net} has block pins", f"{len(pins)}")
 taps = len([inst for inst in block.getInsts() if inst.getMaster().getType() == "CORE_WELLTAP"])
 report(taps > 0, "tap cells", f"{taps}")
 

@@ -11,6 +11,7 @@ report_wns
 repair_timing_helper
 source $::env(FLOW_SCRIPTS_DIR)/conb_padding.tcl
 detailed_placement
+global_connect
 check_placement -verbose
 estimate_parasitics -placement
 report_tns
