@@ -238,7 +238,7 @@ branch mask is the exception, because a block takes it when the block opens
      - RO
      - 0
      - ``[3:0]`` branch has a previous marker, ``[5:4]`` slot holds a block,
-       ``[6]`` a block is ready, ``[7]`` a block is open
+       ``[6]`` a block is ready, ``[7]`` a deskew window is open
    * - 0x20
      - ``BLOCKS_DONE``
      - RW

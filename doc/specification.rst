@@ -294,7 +294,8 @@ symbol takes part when its variance is at most ``VAR_LIMIT``
     c_b[j][k] = sum over n in j with used[n] of r_b[n] * conj(s[n-k])     (exact)
     E[j]      = sum over n in j with used[n] of (s[n].I^2 + s[n].Q^2)       (exact)
 
-The fit is rejected when ``E[j] < FLOOR_ENERGY << 12``. Otherwise, with
+The fit is rejected when ``E[j] < FLOOR_ENERGY << 12``, and always when
+``E[j] < 32``, where the reciprocal is not defined. Otherwise, with
 ``(R, e)`` the reciprocal of ``E[j]``::
 
     h'_b[j][k] = sat_16( (c_b[j][k] * R) >>> (e - 2) )                  (I and Q apart)
@@ -342,6 +343,10 @@ the bytes of a component (I in ``apr_data[7:0]`` and ``[15:8]``, Q in
 
 The word written to the soft-symbol macro at ``{slot, n}`` is
 ``{v[7:0], s.Q[11:0], s.I[11:0]}`` (v in bits ``[31:24]``).
+
+The variance is exact for QPSK only. For 16-QAM it reads about 204 for a
+confident inner point, so a ``VAR_LIMIT`` below that leaves such symbols out
+of the fit.
 
 Pass pipeline
 -------------
@@ -399,7 +404,8 @@ and its count of passes done.
 Passes alternate between the slots. The slot whose turn it is next is the one
 that the last pass did not use (slot 0 after reset). Consecutive pass starts
 are at least 263, 263 and 264 cycles apart in a repeating pattern counted from
-the core reset, so a fully loaded engine completes one block every 790 cycles.
+the core reset, so a fully loaded engine completes one block every 790 cycles. The position in the pattern advances by one with every pass
+started, whatever the waits between passes.
 
 When a pass may start (the earliest start cycle, or any later cycle while it
 waits), the engine chooses:
@@ -439,7 +445,8 @@ The decoder returns 256 a priori words for each pass that is not the block's
 last, in order, starting with ``apr_first``. The slot is taken from
 ``apr_block`` in the cycle of ``apr_first``, and later words of the stream go
 to the same slot at symbols 1 to 255. A word is written unless its slot is
-running a pass after its first (whose soft symbols are being read), or it lies
+running a pass after its first (from the cycle in which that pass is decided
+until its last soft symbol has been read), or it lies
 beyond symbol 255, or no ``apr_first`` has been seen since the core reset.
 Dropped words are counted in ``APR_ERRORS``. Words for a free slot, or for a
 slot in its first pass, are written, which is harmless because the next pass
@@ -479,7 +486,8 @@ mask is the one that the assembler last used. Both reset to all four
 branches. A block's mask is fixed when the block opens and stays with it until
 release, so a later change never alters a block that is filling or iterating.
 
-A block opens at a marker on any branch in the applied or the requested mask,
+While the requested mask is empty no block opens. Otherwise a block opens
+at a marker on any branch in the applied or the requested mask,
 when no block is open. The block's mask and the applied mask then become the
 requested mask. The branch of that marker is the first branch ``f``. The
 markers of the other branches in the mask must arrive no later than the symbol
@@ -497,7 +505,9 @@ dropped and counted as a ring overflow.
 
 A write at the start address of the oldest block still held on that branch
 (ready or in a slot) is counted as a ring overflow. ``RING_MIN_SPARE`` keeps
-the smallest distance, in symbols, from a write to that address.
+the smallest distance, in symbols, from a write to that address. The write
+itself goes ahead, so the oldest block then finishes with damaged samples.
+A block discarded by a lane reset is not counted.
 
 Throughput and occupancy
 ------------------------
