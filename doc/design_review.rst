@@ -1,8 +1,8 @@
 Pinite-TEQ design review
 ========================
 
-The plan was reviewed before design work by reviewers who worked concrete
-cases through it. Each finding below has its failing case, its severity, the
+The plan was reviewed before design work by working concrete cases through
+it. Each finding below has its failing case, its severity, the
 fix that the specification now contains (or the reason for none) and the test
 or run that covers it. Runs are named as the testbench names them
 (``+test=NAME``, see ``doc/verification.rst``), and a run or script marked
