@@ -1,0 +1,99 @@
+// Maximal-ratio combiner
+
+module combiner (
+  input  logic                    clk,
+
+  // Weighting products of the four branches (edge 4)
+  input  logic [3:0][31:0]        weight_ii,
+  input  logic [3:0][31:0]        weight_qq,
+  input  logic [3:0][31:0]        weight_iq,
+  input  logic [3:0][31:0]        weight_qi,
+  input  logic [3:0]              mask,
+
+  // Sub-block gain
+  input  logic                    gain_switch,
+  input  logic [12:0]             gain_recip,
+  input  logic [4:0]              gain_shift,
+
+  // Normalized symbol estimate (edge 6)
+  output logic signed [15:0]      estimate_i,
+  output logic signed [15:0]      estimate_q
+);
+
+  localparam int SUM_BITS = 35;
+  localparam int SCALED_BITS = 34;
+
+  logic signed [SUM_BITS-1:0]     sum_i;
+  logic signed [SUM_BITS-1:0]     sum_q;
+  logic signed [SUM_BITS-1:0]     sum_shifted_i;
+  logic signed [SUM_BITS-1:0]     sum_shifted_q;
+  logic signed [19:0]             combined_i;
+  logic signed [19:0]             combined_q;
+  logic [12:0]                    recip;
+  logic [4:0]                     shift;
+  logic signed [SCALED_BITS-1:0]  scaled_i;
+  logic signed [SCALED_BITS-1:0]  scaled_q;
+  logic signed [SCALED_BITS-1:0]  scaled_shifted_i;
+  logic signed [SCALED_BITS-1:0]  scaled_shifted_q;
+
+  // Sum the branches in the mask
+  always_comb begin
+    sum_i = '0;
+    sum_q = '0;
+    for (int b = 0; b < 4; b++) begin
+      if (mask[b]) begin
+        sum_i = sum_i + SUM_BITS'($signed(weight_ii[b])) + SUM_BITS'($signed(weight_qq[b]));
+        sum_q = sum_q + SUM_BITS'($signed(weight_iq[b])) - SUM_BITS'($signed(weight_qi[b]));
+      end
+    end
+  end
+
+  assign sum_shifted_i = sum_i >>> 12;
+  assign sum_shifted_q = sum_q >>> 12;
+
+  // Register the combined sum (edge 5)
+  always_ff @(posedge clk) begin
+    combined_i <= saturate_20(sum_shifted_i);
+    combined_q <= saturate_20(sum_shifted_q);
+  end
+
+  // Take the gain of the sub-block as its first symbol arrives
+  always_ff @(posedge clk) begin
+    if (gain_switch) begin
+      recip <= gain_recip;
+      shift <= gain_shift;
+    end
+  end
+
+  // Scale by the reciprocal of the branch power (edge 6)
+  assign scaled_i = combined_i * $signed({1'b0, recip});
+  assign scaled_q = combined_q * $signed({1'b0, recip});
+  assign scaled_shifted_i = scaled_i >>> shift;
+  assign scaled_shifted_q = scaled_q >>> shift;
+
+  always_ff @(posedge clk) begin
+    estimate_i <= saturate_16(scaled_shifted_i);
+    estimate_q <= saturate_16(scaled_shifted_q);
+  end
+
+  function automatic logic signed [19:0] saturate_20(input logic signed [SUM_BITS-1:0] value);
+    if (value > $signed(SUM_BITS'(524287))) begin
+      return 20'sh7ffff;
+    end else if (value < -$signed(SUM_BITS'(524288))) begin
+      return 20'sh80000;
+    end else begin
+      return value[19:0];
+    end
+  endfunction
+
+  function automatic logic signed [15:0] saturate_16(input logic signed [SCALED_BITS-1:0] value);
+    if (value > $signed(SCALED_BITS'(32767))) begin
+      return 16'sh7fff;
+    end else if (value < -$signed(SCALED_BITS'(32768))) begin
+      return 16'sh8000;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
+endmodule

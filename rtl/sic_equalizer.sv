@@ -1,0 +1,94 @@
+// SIC equalizer
+
+module sic_equalizer
+  import pinite_teq_pkg::*;
+(
+  input  logic                        clk,
+
+  // Taps of the sub-block, {Q, I}
+  input  logic [TAPS-1:0][31:0]       tap,
+  input  logic [31:0]                 main_tap,
+
+  // Soft history, entry 0 is s[n-1] while the interference is formed
+  input  logic [TAPS:0][23:0]         soft_line,
+
+  // Sample registered at edge 2
+  input  logic signed [9:0]           sample_i,
+  input  logic signed [9:0]           sample_q,
+
+  // Weighting products registered at edge 4
+  output logic signed [31:0]          weight_ii,
+  output logic signed [31:0]          weight_qq,
+  output logic signed [31:0]          weight_iq,
+  output logic signed [31:0]          weight_qi
+);
+
+  localparam int PRODUCT_BITS = 28;
+  localparam int INT_BITS = 31;
+
+  logic signed [TAPS-1:1][PRODUCT_BITS-1:0] product_ii;
+  logic signed [TAPS-1:1][PRODUCT_BITS-1:0] product_qq;
+  logic signed [TAPS-1:1][PRODUCT_BITS-1:0] product_iq;
+  logic signed [TAPS-1:1][PRODUCT_BITS-1:0] product_qi;
+  logic signed [INT_BITS-1:0]               int_sum_i;
+  logic signed [INT_BITS-1:0]               int_sum_q;
+  logic signed [INT_BITS-1:0]               interference_i;
+  logic signed [INT_BITS-1:0]               interference_q;
+  logic signed [21:0]                       residual_i;
+  logic signed [21:0]                       residual_q;
+  logic signed [15:0]                       equalized_i;
+  logic signed [15:0]                       equalized_q;
+
+  // Form the interference products (edge 1)
+  always_ff @(posedge clk) begin
+    for (int k = 1; k < TAPS; k++) begin
+      product_ii[k] <= PRODUCT_BITS'($signed(tap[k][15:0]) * $signed(soft_line[k-1][11:0]));
+      product_qq[k] <= PRODUCT_BITS'($signed(tap[k][31:16]) * $signed(soft_line[k-1][23:12]));
+      product_iq[k] <= PRODUCT_BITS'($signed(tap[k][15:0]) * $signed(soft_line[k-1][23:12]));
+      product_qi[k] <= PRODUCT_BITS'($signed(tap[k][31:16]) * $signed(soft_line[k-1][11:0]));
+    end
+  end
+
+  // Sum the interference (edge 2)
+  always_comb begin
+    int_sum_i = '0;
+    int_sum_q = '0;
+    for (int k = 1; k < TAPS; k++) begin
+      int_sum_i = int_sum_i + INT_BITS'($signed(product_ii[k])) - INT_BITS'($signed(product_qq[k]));
+      int_sum_q = int_sum_q + INT_BITS'($signed(product_iq[k])) + INT_BITS'($signed(product_qi[k]));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    interference_i <= int_sum_i;
+    interference_q <= int_sum_q;
+  end
+
+  // Subtract and saturate (edge 3)
+  assign residual_i = 22'($signed({sample_i, 4'b0000})) - 22'(interference_i >>> 10);
+  assign residual_q = 22'($signed({sample_q, 4'b0000})) - 22'(interference_q >>> 10);
+
+  always_ff @(posedge clk) begin
+    equalized_i <= saturate(residual_i);
+    equalized_q <= saturate(residual_q);
+  end
+
+  // Weight by the conjugate main tap (edge 4)
+  always_ff @(posedge clk) begin
+    weight_ii <= $signed(main_tap[15:0]) * equalized_i;
+    weight_qq <= $signed(main_tap[31:16]) * equalized_q;
+    weight_iq <= $signed(main_tap[15:0]) * equalized_q;
+    weight_qi <= $signed(main_tap[31:16]) * equalized_i;
+  end
+
+  function automatic logic signed [15:0] saturate(input logic signed [21:0] value);
+    if (value > 22'sd32767) begin
+      return 16'sh7fff;
+    end else if (value < -22'sd32768) begin
+      return 16'sh8000;
+    end else begin
+      return value[15:0];
+    end
+  endfunction
+
+endmodule
