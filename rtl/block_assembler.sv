@@ -154,7 +154,7 @@ module block_assembler
     open_stays = open_survives && !window_end;
     consumed = joined & {BRANCHES{open_stays || close_ok}};
     candidate = marker_event & (applied_mask | requested_mask) & ~consumed;
-    open_new = !open_stays && |candidate;
+    open_new = !open_stays && |candidate && |requested_mask;
     first_new = '0;
     for (int b = BRANCHES - 1; b >= 0; b--) begin
       if (candidate[b]) begin

@@ -237,11 +237,12 @@ module pinite_teq
     .rst_sync_n (lane_reset_n[0])
   );
 
-  reset_sync u_lane_reset_sync_core_0 (
-    .clk        (clk_core),
-    .rst_n      (lane_reset_in_n[0]),
-    .test_mode  (test_mode),
-    .rst_sync_n (lane_reset_core_n[0])
+  reset_level_sync u_lane_reset_sync_core_0 (
+    .clk          (clk_core),
+    .rst_n        (core_reset_n),
+    .source_rst_n (lane_rst_n[0]),
+    .test_mode    (test_mode),
+    .rst_sync_n   (lane_reset_core_n[0])
   );
 
   reset_sync u_lane_reset_sync_1 (
@@ -251,11 +252,12 @@ module pinite_teq
     .rst_sync_n (lane_reset_n[1])
   );
 
-  reset_sync u_lane_reset_sync_core_1 (
-    .clk        (clk_core),
-    .rst_n      (lane_reset_in_n[1]),
-    .test_mode  (test_mode),
-    .rst_sync_n (lane_reset_core_n[1])
+  reset_level_sync u_lane_reset_sync_core_1 (
+    .clk          (clk_core),
+    .rst_n        (core_reset_n),
+    .source_rst_n (lane_rst_n[1]),
+    .test_mode    (test_mode),
+    .rst_sync_n   (lane_reset_core_n[1])
   );
 
   reset_sync u_lane_reset_sync_2 (
@@ -265,11 +267,12 @@ module pinite_teq
     .rst_sync_n (lane_reset_n[2])
   );
 
-  reset_sync u_lane_reset_sync_core_2 (
-    .clk        (clk_core),
-    .rst_n      (lane_reset_in_n[2]),
-    .test_mode  (test_mode),
-    .rst_sync_n (lane_reset_core_n[2])
+  reset_level_sync u_lane_reset_sync_core_2 (
+    .clk          (clk_core),
+    .rst_n        (core_reset_n),
+    .source_rst_n (lane_rst_n[2]),
+    .test_mode    (test_mode),
+    .rst_sync_n   (lane_reset_core_n[2])
   );
 
   reset_sync u_lane_reset_sync_3 (
@@ -279,11 +282,12 @@ module pinite_teq
     .rst_sync_n (lane_reset_n[3])
   );
 
-  reset_sync u_lane_reset_sync_core_3 (
-    .clk        (clk_core),
-    .rst_n      (lane_reset_in_n[3]),
-    .test_mode  (test_mode),
-    .rst_sync_n (lane_reset_core_n[3])
+  reset_level_sync u_lane_reset_sync_core_3 (
+    .clk          (clk_core),
+    .rst_n        (core_reset_n),
+    .source_rst_n (lane_rst_n[3]),
+    .test_mode    (test_mode),
+    .rst_sync_n   (lane_reset_core_n[3])
   );
 
   // Lane elastic buffers, ring writers and block buffers
