@@ -8,6 +8,7 @@
     "rtl/channel_estimator.sv",
     "rtl/sic_equalizer.sv",
     "rtl/branch_unit.sv",
+    "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/combiner.sv",
     "rtl/reciprocal.sv",
@@ -15,12 +16,14 @@
     "rtl/gain_unit.sv",
     "rtl/sync_2ff.sv",
     "rtl/lane_fifo.sv",
+    "rtl/pass_engine.sv",
+    "rtl/soft_demapper.sv",
     "rtl/pass_core.sv",
     "rtl/register_file.sv",
     "rtl/register_port.sv",
+    "rtl/reset_level_sync.sv",
     "rtl/reset_sync.sv",
     "rtl/ring_writer.sv",
-    "rtl/soft_demapper.sv",
     "rtl/soft_mapper.sv",
     "rtl/sram_256x32.sv",
     "rtl/pinite_teq.sv"
