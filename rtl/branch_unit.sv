@@ -72,9 +72,9 @@ module branch_unit
 
   sic_equalizer u_sic_equalizer (
     .clk        (clk),
-    .tap        (current_tap),
+    .tap        (current_tap[TAPS-1:1]),
     .main_tap   (main_tap),
-    .soft_line  (soft_line),
+    .soft_line  (soft_line[TAPS-2:0]),
     .sample_i   (sample[19:10]),
     .sample_q   (sample[9:0]),
     .weight_ii  (weight_ii),
@@ -88,7 +88,7 @@ module branch_unit
     .rst_n         (rst_n),
     .sample_i      (sample[19:10]),
     .sample_q      (sample[9:0]),
-    .soft_line     (soft_line),
+    .soft_line     (soft_line[TAPS:1]),
     .accumulate    (accumulate),
     .hold          (hold),
     .norm_step     (norm_step),

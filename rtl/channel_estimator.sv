@@ -9,7 +9,7 @@ module channel_estimator
   // Sample registered at edge 2 and soft history, entry k+1 is s[n-k]
   input  logic signed [9:0]           sample_i,
   input  logic signed [9:0]           sample_q,
-  input  logic [TAPS:0][23:0]         soft_line,
+  input  logic [TAPS:1][23:0]         soft_line,
 
   // Correlation control
   input  logic                        accumulate,
@@ -56,40 +56,43 @@ module channel_estimator
   logic [16:0]                            main_magnitude_q;
 
   // Correlate the sample with the conjugate soft symbols (edge 3)
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < TAPS; k++) begin
+  for (genvar k = 0; k < TAPS; k++) begin : g_correlation
+    always_ff @(posedge clk) begin
       product_ii[k] <= CORR_PRODUCT_BITS'(sample_i * $signed(soft_line[k+1][11:0]));
       product_qq[k] <= CORR_PRODUCT_BITS'(sample_q * $signed(soft_line[k+1][23:12]));
       product_qi[k] <= CORR_PRODUCT_BITS'(sample_q * $signed(soft_line[k+1][11:0]));
       product_iq[k] <= CORR_PRODUCT_BITS'(sample_i * $signed(soft_line[k+1][23:12]));
     end
-  end
 
-  always_comb begin
-    for (int k = 0; k < TAPS; k++) begin
-      term_i[k] = CORR_BITS'($signed(product_ii[k])) + CORR_BITS'($signed(product_qq[k]));
-      term_q[k] = CORR_BITS'($signed(product_qi[k])) - CORR_BITS'($signed(product_iq[k]));
+    assign term_i[k] = CORR_BITS'($signed(product_ii[k])) + CORR_BITS'($signed(product_qq[k]));
+    assign term_q[k] = CORR_BITS'($signed(product_qi[k])) - CORR_BITS'($signed(product_iq[k]));
+
+    // Accumulate over the sub-block (edge 4)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        corr_i[k] <= '0;
+        corr_q[k] <= '0;
+        held_i[k] <= '0;
+        held_q[k] <= '0;
+      end else if (hold) begin
+        held_i[k] <= accumulate ? corr_i[k] + term_i[k] : corr_i[k];
+        held_q[k] <= accumulate ? corr_q[k] + term_q[k] : corr_q[k];
+        corr_i[k] <= '0;
+        corr_q[k] <= '0;
+      end else if (accumulate) begin
+        corr_i[k] <= corr_i[k] + term_i[k];
+        corr_q[k] <= corr_q[k] + term_q[k];
+      end
     end
-  end
 
-  // Accumulate over the sub-block (edge 4)
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      corr_i <= '0;
-      corr_q <= '0;
-      held_i <= '0;
-      held_q <= '0;
-    end else begin
-      for (int k = 0; k < TAPS; k++) begin
-        if (hold) begin
-          held_i[k] <= accumulate ? corr_i[k] + term_i[k] : corr_i[k];
-          held_q[k] <= accumulate ? corr_q[k] + term_q[k] : corr_q[k];
-          corr_i[k] <= '0;
-          corr_q[k] <= '0;
-        end else if (accumulate) begin
-          corr_i[k] <= corr_i[k] + term_i[k];
-          corr_q[k] <= corr_q[k] + term_q[k];
-        end
+    // Keep the fitted tap, or in a first pass the tap the equalizer used
+    always_ff @(posedge clk) begin
+      if (capture) begin
+        result_tap[k] <= used_tap[k];
+      end else if (norm_product_valid && norm_product_index == {2'(k), 1'b0}) begin
+        result_tap[k][15:0] <= norm_value;
+      end else if (norm_product_valid && norm_product_index == {2'(k), 1'b1}) begin
+        result_tap[k][31:16] <= norm_value;
       end
     end
   end
@@ -116,7 +119,7 @@ module channel_estimator
     end
   end
 
-  // Shift, saturate and keep the fitted tap
+  // Shift and saturate
   assign norm_shifted = norm_product >>> energy_shift;
 
   always_comb begin
@@ -126,21 +129,6 @@ module channel_estimator
       norm_value = 16'sh8000;
     end else begin
       norm_value = norm_shifted[15:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      result_tap <= used_tap;
-    end else if (norm_product_valid) begin
-      for (int k = 0; k < TAPS; k++) begin
-        if (norm_product_index == {2'(k), 1'b0}) begin
-          result_tap[k][15:0] <= norm_value;
-        end
-        if (norm_product_index == {2'(k), 1'b1}) begin
-          result_tap[k][31:16] <= norm_value;
-        end
-      end
     end
   end
 

@@ -174,6 +174,7 @@ module pass_engine
   logic [STAGES-1:0]         stage_sub_first;
   logic [STAGES-1:0]         stage_sub_last;
   logic                      stream_begin;
+  logic [3:0][9:0]           stream_start;
 
   // Pass in the output stages
   logic                      out_slot;
@@ -196,6 +197,7 @@ module pass_engine
   logic [2:0][1:0]           read_tap_pipe;
   logic [2:0]                read_last_pipe;
   logic [31:0]               state_word;
+  logic [TAPS-1:0][31:0]     next_init_tap;
 
   // Soft symbols
   logic [1:0]                soft_pending;
@@ -216,6 +218,8 @@ module pass_engine
   logic [1:0]                write_branch;
   logic [1:0]                write_tap;
   logic                      write_reject;
+  logic [TAPS-1:0][31:0]     write_init_tap;
+  logic [TAPS-1:0][31:0]     write_result_tap;
 
   // Choose the next pass
   assign may_start = (spacing_left == '0);
@@ -379,8 +383,8 @@ module pass_engine
 
   always_comb begin
     for (int i = 0; i < STAGES; i++) begin
-      stage_sub_first[i] = stage_valid[i] & (stage_symbol[i][4:0] == 5'd0);
-      stage_sub_last[i] = stage_valid[i] & (stage_symbol[i][4:0] == 5'd31);
+      stage_sub_first[i] = stage_valid[i] & (stage_symbol[i] % 8'd32 == 8'd0);
+      stage_sub_last[i] = stage_valid[i] & (stage_symbol[i] % 8'd32 == 8'd31);
     end
   end
 
@@ -401,6 +405,8 @@ module pass_engine
   end
 
   // Address the block buffers
+  assign stream_start = slot_start[stream_slot];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_rd_en <= '0;
@@ -408,7 +414,7 @@ module pass_engine
     end else begin
       for (int b = 0; b < 4; b++) begin
         ring_rd_en[b] <= stage_valid[AT_SOFT] & stream_mask[b];
-        ring_rd_addr[b] <= slot_start[stream_slot][b] + {2'b00, stage_symbol[AT_SOFT]};
+        ring_rd_addr[b] <= stream_start[b] + {2'b00, stage_symbol[AT_SOFT]};
       end
     end
   end
@@ -520,12 +526,14 @@ module pass_engine
   end
 
   // Hand each tap to its branch, or the initial tap of the slot
+  assign next_init_tap = slot_init_tap[next_slot];
+
   always_comb begin
     tap_load = '0;
     tap_load[read_branch_pipe[2]] = read_valid[2];
     tap_load_index = read_tap_pipe[2];
     if (next_use_init[read_branch_pipe[2]]) begin
-      tap_load_value = slot_init_tap[next_slot][read_tap_pipe[2]];
+      tap_load_value = next_init_tap[read_tap_pipe[2]];
     end else begin
       tap_load_value = state_word;
     end
@@ -608,6 +616,8 @@ module pass_engine
   end
 
   assign write_reject = write_fit & (energy_reject | tap_reject[write_branch]);
+  assign write_init_tap = slot_init_tap[write_slot];
+  assign write_result_tap = result_tap[write_branch];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -620,9 +630,9 @@ module pass_engine
       cs_wr_web <= !write_active;
       cs_wr_addr <= {write_slot, write_branch, write_sub_block, write_tap};
       if (write_reject) begin
-        cs_wr_data <= slot_init_tap[write_slot][write_tap];
+        cs_wr_data <= write_init_tap[write_tap];
       end else begin
-        cs_wr_data <= result_tap[write_branch][write_tap];
+        cs_wr_data <= write_result_tap[write_tap];
       end
     end
   end

@@ -12,16 +12,17 @@ module reciprocal #(
 
   localparam int EXP_BITS = $clog2(WIDTH);
 
-  // Build the rounded 2^17 / m table for m = 32 .. 63
-  function automatic logic [31:0][12:0] build_table();
-    logic [31:0][12:0] entries;
+  // Look up the rounded 2^17 / m for m = 32 .. 63, a constant for each entry
+  function automatic logic [12:0] recip_entry(input logic [4:0] index);
+    logic [12:0] entry;
+    entry = '0;
     for (int i = 0; i < 32; i++) begin
-      entries[i] = 13'((((1 << 18) / (i + 32)) + 1) / 2);
+      if (index == 5'(i)) begin
+        entry = 13'((((1 << 18) / (i + 32)) + 1) / 2);
+      end
     end
-    return entries;
+    return entry;
   endfunction
-
-  localparam logic [31:0][12:0] RECIP_TABLE = build_table();
 
   logic [EXP_BITS-1:0] lead;
   logic [4:0]          mantissa;
@@ -49,7 +50,7 @@ module reciprocal #(
 
   // Look up and register the reciprocal
   always_ff @(posedge clk) begin
-    recip <= RECIP_TABLE[mantissa_q];
+    recip <= recip_entry(mantissa_q);
     if (lead_q < EXP_BITS'(OFFSET)) begin
       shift <= '0;
     end else begin

@@ -6,11 +6,11 @@ module sic_equalizer
   input  logic                        clk,
 
   // Taps of the sub-block, {Q, I}
-  input  logic [TAPS-1:0][31:0]       tap,
+  input  logic [TAPS-1:1][31:0]       tap,
   input  logic [31:0]                 main_tap,
 
   // Soft history, entry 0 is s[n-1] while the interference is formed
-  input  logic [TAPS:0][23:0]         soft_line,
+  input  logic [TAPS-2:0][23:0]       soft_line,
 
   // Sample registered at edge 2
   input  logic signed [9:0]           sample_i,
@@ -40,8 +40,8 @@ module sic_equalizer
   logic signed [15:0]                       equalized_q;
 
   // Form the interference products (edge 1)
-  always_ff @(posedge clk) begin
-    for (int k = 1; k < TAPS; k++) begin
+  for (genvar k = 1; k < TAPS; k++) begin : g_interference
+    always_ff @(posedge clk) begin
       product_ii[k] <= PRODUCT_BITS'($signed(tap[k][15:0]) * $signed(soft_line[k-1][11:0]));
       product_qq[k] <= PRODUCT_BITS'($signed(tap[k][31:16]) * $signed(soft_line[k-1][23:12]));
       product_iq[k] <= PRODUCT_BITS'($signed(tap[k][15:0]) * $signed(soft_line[k-1][23:12]));
