@@ -47,6 +47,9 @@ module channel_estimator
   logic [TAPS-1:0][CORR_BITS-1:0]         held_i;
   logic [TAPS-1:0][CORR_BITS-1:0]         held_q;
   logic signed [CORR_BITS-1:0]            norm_operand;
+  logic signed [CORR_BITS-1:0]            norm_selected;
+  logic                                   norm_selected_valid;
+  logic [2:0]                             norm_selected_index;
   logic signed [NORM_BITS-1:0]            norm_product;
   logic                                   norm_product_valid;
   logic [2:0]                             norm_product_index;
@@ -97,7 +100,7 @@ module channel_estimator
     end
   end
 
-  // Scale one correlation by the energy reciprocal
+  // Select one correlation, then scale it by the energy reciprocal
   always_comb begin
     norm_operand = '0;
     for (int k = 0; k < TAPS; k++) begin
@@ -109,13 +112,19 @@ module channel_estimator
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      norm_selected <= '0;
+      norm_selected_valid <= 1'b0;
+      norm_selected_index <= '0;
       norm_product <= '0;
       norm_product_valid <= 1'b0;
       norm_product_index <= '0;
     end else begin
-      norm_product <= norm_operand * $signed({1'b0, energy_recip});
-      norm_product_valid <= norm_step;
-      norm_product_index <= norm_index;
+      norm_selected <= norm_operand;
+      norm_selected_valid <= norm_step;
+      norm_selected_index <= norm_index;
+      norm_product <= norm_selected * $signed({1'b0, energy_recip});
+      norm_product_valid <= norm_selected_valid;
+      norm_product_index <= norm_selected_index;
     end
   end
 

@@ -110,12 +110,15 @@ module pass_engine
   localparam int CONTEXT_LOAD = 3;
   localparam int STREAM_START = 2;
 
-  // Estimator steps after the hold edge: reciprocal at 2, products from 2,
-  // main-tap check at 5, writes from WRITE_START
+  // Estimator steps counted from the hold edge: the energy reciprocal is
+  // ready at 2, each correlation is selected, multiplied and saturated over
+  // three cycles from NORM_FIRST, the main tap is complete at TAP_CHECK and
+  // the writes follow the last tap. At TAPS = 4 the last write is loaded on
+  // the edge that captures the next sub-block, which is the latest it can be.
   localparam int NORM_FIRST = 2;
   localparam int NORM_STEPS = 2 * TAPS;
-  localparam int TAP_CHECK = 5;
-  localparam int WRITE_START = 3 + 2 * TAPS;
+  localparam int TAP_CHECK = 6;
+  localparam int WRITE_START = 4 + 2 * TAPS;
 
   // Stream stages: index i is pipeline stage i - 2, so index 1 holds the
   // block-buffer address (edge -1) and index 9 the LLR bytes (edge 7)
