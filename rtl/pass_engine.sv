@@ -632,10 +632,8 @@ module pass_engine
       cs_wr_csb <= !(write_active & write_mask[write_branch]);
       cs_wr_web <= !write_active;
       cs_wr_addr <= {write_slot, write_branch, write_sub_block, write_tap};
-      if (write_reject) begin
-        cs_wr_data <= write_init_tap[write_tap];
-      end else begin
-        cs_wr_data <= write_result_tap[write_tap];
+      if (write_active && write_mask[write_branch]) begin
+        cs_wr_data <= write_reject ? write_init_tap[write_tap] : write_result_tap[write_tap];
       end
     end
   end
