@@ -122,6 +122,7 @@ module pinite_teq_tb;
   string test_name;
   int errors = 0;
   int shown = 0;
+  bit dump_words = 0;
 
   // Run settings from the script header
   real core_ps;
@@ -138,6 +139,12 @@ module pinite_teq_tb;
   real release_ps;
 
   task automatic fail(input string message);
+    errors++;
+    $display("ERROR %0t ps [%s] %s", $time, test_name, message);
+  endtask
+
+  // LLR mismatches are shown for the first 40 only
+  task automatic fail_word(input string message);
     errors++;
     if (shown < 40) begin
       $display("ERROR %0t ps [%s] %s", $time, test_name, message);
@@ -177,6 +184,7 @@ module pinite_teq_tb;
   initial begin
     real period_ns;
     if (!$value$plusargs("test=%s", test_name)) test_name = "qpsk";
+    dump_words = $test$plusargs("dump");
     for (int i = 0; i < SCRIPT_WORDS; i++) script[i] = 32'b0;
     $readmemh({"tests/cases/", test_name, "_script.hex"}, script);
     $readmemh({"tests/cases/", test_name, "_passes.hex"}, pass_mem);
@@ -228,14 +236,20 @@ module pinite_teq_tb;
     end
   end
 
+  // The lane clocks run from the start, so each lane's reset synchronizer is
+  // released before its first word; word 0 is sampled at the edge at the lane
+  // start time plus the lane's phase.
   for (genvar g = 0; g < 4; g++) begin : lanes
     int index = 0;
     realtime lane_next;
+    int lead_edges;
 
     initial begin
       #1;
-      lane_next = (lane_start_ps + lane_phase_ps[g]) / 1000.0;
-      drive_word(0);
+      lead_edges = int'($floor((lane_start_ps + lane_phase_ps[g]) / lane_ps)) - 1;
+      index = -lead_edges;
+      lane_next = (lane_start_ps + lane_phase_ps[g] - real'(lead_edges) * lane_ps) / 1000.0;
+      drive_word(index);
       forever begin
         #(lane_next - $realtime);
         lane_clk[g] = 1'b1;
@@ -248,7 +262,7 @@ module pinite_teq_tb;
 
     task automatic drive_word(input int position);
       logic [23:0] word;
-      word = (position < lane_entries) ? lane_mem[position][g * 24 +: 24] : 24'b0;
+      word = (position >= 0 && position < lane_entries) ? lane_mem[position][g * 24 +: 24] : 24'b0;
       lane_valid[g] <= word[21];
       lane_marker[g] <= word[20] & word[21];
       lane_data[g] <= word[21] ? word[19:0] : 20'b0;
@@ -260,7 +274,8 @@ module pinite_teq_tb;
     end
   end
 
-  wire [31:0] lane0_index = lanes[0].index;
+  int lane0_index;
+  assign lane0_index = lanes[0].index;
 
   // Core cycle count and core reset tracking
   longint cycle = 0;
@@ -460,9 +475,10 @@ module pinite_teq_tb;
     end
     base = record_base[current];
     expected = pass_mem[base + 2 + word_index];
+    if (dump_words) $display("WORD %0d %0d %08h %08h", current, word_index, llr_data, expected);
     if (llr_data !== expected) begin
       pass_errors++;
-      fail($sformatf("record %0d block %0d pass %0d symbol %0d: expected %08h, got %08h",
+      fail_word($sformatf("record %0d block %0d pass %0d symbol %0d: expected %08h, got %08h",
                      current, header_block(current), header_pass(current), word_index, expected, llr_data));
     end
     if (llr_block !== header_slot(current) || llr_pass !== header_pass(current) ||
@@ -589,7 +605,11 @@ module pinite_teq_tb;
         else
           $display("PROGRESS %0t ps %s stays at %0d over the window", $time, register_name(request.address), value);
       end
-      KIND_PRINT: $display("%s %0d", register_name(request.address), value);
+      KIND_PRINT: begin
+        $display("%s %0d", register_name(request.address), value);
+        if ((run_flags & 1) && request.address == 8'h29) $display("FIGURE ring_min_spare %0d", value[10:0]);
+        if ((run_flags & 1) && request.address == 8'h28) $display("FIGURE block_period %0d", value[15:0]);
+      end
       KIND_COUNT: check_count(request.address, value);
       KIND_LANE: begin
         $display("LANE_%0d overflows %0d high-water %0d", request.address - 8'h30, value[7:0], value[11:8]);
@@ -696,7 +716,7 @@ module pinite_teq_tb;
     end else if (trigger[31]) begin
       while (records_started <= int'(trigger[23:0])) @(posedge clk_core);
     end else begin
-      while (lane0_index < trigger) @(posedge lane_clk[0]);
+      while (lane0_index < int'(trigger)) @(posedge lane_clk[0]);
     end
   endtask
 
@@ -722,7 +742,7 @@ module pinite_teq_tb;
       a = script[base + 2];
       b = script[base + 3];
       c = script[base + 4];
-      if (trigger != 0) wait_trigger(trigger);
+      if (trigger != 0 && !(trigger == AFTER_DRAIN && after_drain_seen)) wait_trigger(trigger);
       if (trigger == AFTER_DRAIN && !after_drain_seen) begin
         after_drain_seen = 1;
         $display("PROGRESS %0t ps all %0d passes seen, reading the registers", $time, record_count);
@@ -770,7 +790,7 @@ module pinite_teq_tb;
         default: fail($sformatf("unknown script operation %0d", op));
       endcase
     end
-    wait_trigger(AFTER_DRAIN);
+    if (!after_drain_seen) wait_trigger(AFTER_DRAIN);
     while (queue.size() != 0 || host_busy) @(posedge reg_clk);
     finish_run();
   end
