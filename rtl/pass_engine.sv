@@ -335,7 +335,7 @@ module pass_engine
         next_slot <= pass_slot;
         next_first <= start_new;
         next_index <= pass_index;
-        next_last <= (pass_index + 2'd1 == pass_iterations);
+        next_last <= (3'(pass_index) + 3'd1 >= 3'(pass_iterations));
         next_mask <= start_new ? ready_mask : slot_mask[pass_slot];
         next_source <= start_new ? !turn : pass_slot;
         next_use_init <= start_new ? ~state_valid[!turn] : 4'b0000;
