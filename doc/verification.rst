@@ -168,12 +168,12 @@ Runs
        flight; after each reset a register access, an a priori word and a
        lane word in the first cycle
    * - ``+test=reset_sweep``
-     - QPSK, 32 blocks, random configuration at the start
-     - lane resets alone, the core reset alone and all resets together, each
-       at its minimum length and released at six phases spread over one lane
-       word, so the release falls in every core cycle of a pointer transfer;
-       traffic resumes after each and no phantom word shows in the LLRs or the
-       counters
+     - QPSK, 42 blocks, random configuration at the start
+     - eight lane resets alone, then four core resets alone and four of all
+       resets together, each at its minimum length and released at eight
+       phases 10.4 ns apart across two lane words, so a release falls in every
+       core cycle and every lane cycle of a pointer transfer; traffic resumes
+       after each and no phantom word shows in the LLRs or the counters
    * - ``+test=registers``
      - QPSK, 10 blocks with a long stop
      - reset values, iterations written as 0, 1, 4 and 7 and read back as 2 or
@@ -250,3 +250,33 @@ reading.
 - Bits of a register outside its fields are not compared.
 - ``FLOOR_ENERGY`` is never 0 in the vectors, because the reciprocal of an
   energy below 32 is not defined.
+
+Results on the RTL
+------------------
+
+The twelve runs take about 10 s together under ``signoff run --only
+design,bench`` (each run 0.4 to 0.9 s). On the RTL as it stands every run
+fails on the two misses below, which stay open. Apart from them the RTL
+agrees with the model in every run: every pass arrives in the predicted
+order with the right slot, pass and last-pass qualifiers, every LLR of
+sub-blocks 0 to 6 matches, the counters, ``STATUS`` and ``BLOCK_PERIOD``
+match, the throughput run prints ``FIGURE block_cycles 790``, and the
+workloads show no overflow (high-water fill 1, ``RING_MIN_SPARE`` 302).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Miss
+     - Runs
+     - First failure
+   * - A priori words that arrive in the last cycles before the next pass of
+       their slot starts are dropped and counted, although the stream ends
+       before that start (about 24 words of every stream)
+     - all
+     - ``qpsk``: ``APR_ERRORS`` reads 379 at the end, expected 0
+   * - LLRs of sub-block 7 (symbols 224 to 255) differ from the model in every
+       pass that uses a fitted tap of that sub-block, which follows from the
+       stale soft symbols of the dropped words
+     - all
+     - ``qpsk`` record 2 (block 1, pass 0), symbol 224: expected
+       ``00b8005f``, got ``00be005c``

@@ -505,7 +505,7 @@ def scenario_resets():
 
 
 def scenario_reset_sweep():
-    s = Scenario("reset_sweep", 17, skews=(0, 9, 4, 17), watchdog_us=900, lane_start_ps=6000000)
+    s = Scenario("reset_sweep", 17, skews=(0, 9, 4, 17), watchdog_us=1200, lane_start_ps=6000000)
     rng = random.Random(170)
 
     # random configuration before traffic, later wiped by the core resets
@@ -515,19 +515,21 @@ def scenario_reset_sweep():
     s.write(0, 0x02, 0x6)
     plan = []
     k = 0
-    # lane resets alone, released at six phases across a lane word
-    for step in range(6):
+    # lane resets alone, released at eight phases 10.4 ns apart across two lane
+    # words, which puts a release in every core cycle and every lane cycle of a
+    # pointer transfer
+    for step in range(8):
         plan.append(("lane", k, step))
         k += 2
-    # core reset alone and all resets together, at six phases each
-    for step in range(6):
+    # core reset alone and all resets together, four phases each
+    for step in range(8):
         plan.append(("core" if step % 2 == 0 else "all", k, step))
         k += 3
     total = k + 2
     lane_blocks = {entry[1] for entry in plan if entry[0] == "lane"}
     blocks = [s.block(0, discard="lane" if i in lane_blocks else None) for i in range(total)]
     for kind, index, step in plan:
-        delay = int(step * s.lane_ps / 6) + 700
+        delay = int(step * s.lane_ps / 4) + 700
         trigger = s.lane0_index(blocks[index], 120)
         s.act(trigger, OP_NOTE, 200 + step)
         if kind == "lane":
