@@ -269,14 +269,16 @@ workloads show no overflow (high-water fill 1, ``RING_MIN_SPARE`` 302).
    * - Miss
      - Runs
      - First failure
-   * - A priori words that arrive in the last cycles before the next pass of
-       their slot starts are dropped and counted, although the stream ends
-       before that start (about 24 words of every stream)
+   * - A priori words delivered in the last cycles before the next pass of
+       their slot starts are dropped and counted in ``APR_ERRORS``, although
+       every stream ends 6 cycles before that start (about 24 words of every
+       stream)
      - all
      - ``qpsk``: ``APR_ERRORS`` reads 379 at the end, expected 0
    * - LLRs of sub-block 7 (symbols 224 to 255) differ from the model in every
-       pass that uses a fitted tap of that sub-block, which follows from the
-       stale soft symbols of the dropped words
+       pass that uses a fitted tap of that sub-block or the soft symbols of its
+       last words, which is consistent with stale soft symbols where the words
+       were dropped
      - all
      - ``qpsk`` record 2 (block 1, pass 0), symbol 224: expected
        ``00b8005f``, got ``00be005c``
