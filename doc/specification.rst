@@ -445,15 +445,16 @@ The decoder returns 256 a priori words for each pass that is not the block's
 last, in order, starting with ``apr_first``. The slot is taken from
 ``apr_block`` in the cycle of ``apr_first``, and later words of the stream go
 to the same slot at symbols 1 to 255. A word is written unless its slot is
-running a pass after its first (from the cycle in which that pass is decided
-until its last soft symbol has been read), or it lies
+running a pass after its first (from 4 cycles before that pass starts until
+its last soft symbol has been read), or it lies
 beyond symbol 255, or no ``apr_first`` has been seen since the core reset.
 Dropped words are counted in ``APR_ERRORS``. Words for a free slot, or for a
 slot in its first pass, are written, which is harmless because the next pass
 of that slot reads only the words of its own block.
 
-The decoder must deliver the whole stream for a pass before the next pass of
-that slot starts, which is at least 263 cycles after the pass ends.
+The decoder must deliver the whole stream for a pass no later than 4 cycles
+before the next pass of that slot starts, which is at least 263 cycles after
+the pass ends.
 
 Lanes, rings and blocks
 -----------------------
