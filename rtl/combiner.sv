@@ -23,6 +23,10 @@ module combiner (
   localparam int SUM_BITS = 35;
   localparam int SCALED_BITS = 34;
 
+  logic [3:0][31:0]               term_ii;
+  logic [3:0][31:0]               term_qq;
+  logic [3:0][31:0]               term_iq;
+  logic [3:0][31:0]               term_qi;
   logic signed [SUM_BITS-1:0]     sum_i;
   logic signed [SUM_BITS-1:0]     sum_q;
   logic signed [SUM_BITS-1:0]     sum_shifted_i;
@@ -36,17 +40,24 @@ module combiner (
   logic signed [SCALED_BITS-1:0]  scaled_shifted_i;
   logic signed [SCALED_BITS-1:0]  scaled_shifted_q;
 
-  // Sum the branches in the mask
+  // Zero the branches outside the mask, then sum in one adder tree
   always_comb begin
-    sum_i = '0;
-    sum_q = '0;
     for (int b = 0; b < 4; b++) begin
-      if (mask[b]) begin
-        sum_i = sum_i + SUM_BITS'($signed(weight_ii[b])) + SUM_BITS'($signed(weight_qq[b]));
-        sum_q = sum_q + SUM_BITS'($signed(weight_iq[b])) - SUM_BITS'($signed(weight_qi[b]));
-      end
+      term_ii[b] = mask[b] ? weight_ii[b] : '0;
+      term_qq[b] = mask[b] ? weight_qq[b] : '0;
+      term_iq[b] = mask[b] ? weight_iq[b] : '0;
+      term_qi[b] = mask[b] ? weight_qi[b] : '0;
     end
   end
+
+  assign sum_i = SUM_BITS'($signed(term_ii[0])) + SUM_BITS'($signed(term_qq[0]))
+               + SUM_BITS'($signed(term_ii[1])) + SUM_BITS'($signed(term_qq[1]))
+               + SUM_BITS'($signed(term_ii[2])) + SUM_BITS'($signed(term_qq[2]))
+               + SUM_BITS'($signed(term_ii[3])) + SUM_BITS'($signed(term_qq[3]));
+  assign sum_q = SUM_BITS'($signed(term_iq[0])) - SUM_BITS'($signed(term_qi[0]))
+               + SUM_BITS'($signed(term_iq[1])) - SUM_BITS'($signed(term_qi[1]))
+               + SUM_BITS'($signed(term_iq[2])) - SUM_BITS'($signed(term_qi[2]))
+               + SUM_BITS'($signed(term_iq[3])) - SUM_BITS'($signed(term_qi[3]));
 
   assign sum_shifted_i = sum_i >>> 12;
   assign sum_shifted_q = sum_q >>> 12;
