@@ -1,0 +1,58 @@
+# Project checks beside signoff
+
+OWN_CHECKS_MK := $(lastword $(MAKEFILE_LIST))
+OWN_CHECKS_TOP := $(firstword $(MAKEFILE_LIST))
+OWN_CHECKS_ROOT := $(abspath $(dir $(OWN_CHECKS_MK))..)
+OWN_CHECKS_OUT = $(OWN_CHECKS_ROOT)/build/own-checks
+OWN_CHECKS_RESULTS ?= $(OWN_CHECKS_ROOT)/build/flow/results/sky130hd/pinite_teq/$(or $(FLOW_VARIANT),base)
+OWN_CHECKS_THREADS ?= 2
+
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT ?= /opt/pdk
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+# Latest database with a clock tree, and its parasitics once routed
+OWN_CHECKS_ODB ?= $(firstword $(wildcard $(addprefix $(OWN_CHECKS_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb)))
+OWN_CHECKS_SPEF ?= $(if $(findstring 6_final.odb,$(OWN_CHECKS_ODB)),$(wildcard $(OWN_CHECKS_RESULTS)/6_final.spef))
+
+OWN_CHECKS_TIMING_ENV = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
+  PINITE_ODB=$(OWN_CHECKS_ODB) PINITE_SPEF=$(OWN_CHECKS_SPEF) \
+  PINITE_SDC=$(OWN_CHECKS_ROOT)/flow/constraints/pinite_teq_func.sdc \
+  MACRO_VIEWS=$(OWN_CHECKS_ROOT)/build/flow/macros PINITE_OUT=$(OWN_CHECKS_OUT)/clock
+
+.PHONY: own-checks reset-xcheck clock-report gray-skew elastic-figures scan-shift
+
+# Run every check, and fail at the end if any failed
+own-checks:
+	@failed=""; \
+	for check in reset-xcheck clock-report gray-skew elastic-figures scan-shift; do \
+	  echo "own-checks: $$check"; \
+	  $(MAKE) --no-print-directory -f $(OWN_CHECKS_TOP) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: PASS"
+
+reset-xcheck:
+	cd $(OWN_CHECKS_ROOT) && PDK_ROOT=$(PDK_ROOT) scripts/reset_xcheck.sh --out $(OWN_CHECKS_OUT)/xcheck
+
+# Clock trees and Gray buses, one session for each corner
+clock-report gray-skew:
+	@if [ -z "$(OWN_CHECKS_ODB)" ]; then \
+	  echo "$@: FAIL: no database with a clock tree in $(OWN_CHECKS_RESULTS)"; exit 1; fi
+	@mkdir -p $(OWN_CHECKS_OUT)/clock
+	@failed=0; \
+	for corner in slow fast; do \
+	  log=$(OWN_CHECKS_OUT)/clock/$@_$$corner.log; \
+	  cd $(OWN_CHECKS_ROOT) && $(OWN_CHECKS_TIMING_ENV) PINITE_CORNER=$$corner \
+	    $(OPENROAD) -exit -no_init -threads $(OWN_CHECKS_THREADS) scripts/$(subst -,_,$@).tcl \
+	    > $$log 2>&1 || failed=1; \
+	  grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $$log; \
+	done; \
+	exit $$failed
+
+elastic-figures:
+	cd $(OWN_CHECKS_ROOT) && PDK_ROOT=$(PDK_ROOT) $(PYTHON) scripts/elastic_figures.py --out $(OWN_CHECKS_OUT)/elastic
+
+scan-shift:
+	cd $(OWN_CHECKS_ROOT) && PDK_ROOT=$(PDK_ROOT) scripts/scan_shift.sh --out $(OWN_CHECKS_OUT)/scan
