@@ -17,7 +17,7 @@ module branch_unit
   input  logic                        weight_switch,
 
   // Soft history from the engine
-  input  logic [TAPS:0][23:0]         soft_line,
+  input  logic [TAPS:0][49:0]         soft_line,
 
   // Estimator control
   input  logic                        accumulate,
@@ -44,6 +44,7 @@ module branch_unit
   logic [19:0]              sample;
   logic [TAPS-1:0][31:0]    next_tap;
   logic [TAPS-1:0][31:0]    current_tap;
+  logic [TAPS-1:1][16:0]    current_tap_sum;
   logic [31:0]              main_tap;
 
   // Capture the read data straight from the macro
@@ -70,9 +71,19 @@ module branch_unit
     end
   end
 
+  // Keep I + Q of each interference tap for the three-multiply products
+  for (genvar k = 1; k < TAPS; k++) begin : g_tap_sum
+    always_ff @(posedge clk) begin
+      if (tap_switch) begin
+        current_tap_sum[k] <= 17'($signed(next_tap[k][15:0])) + 17'($signed(next_tap[k][31:16]));
+      end
+    end
+  end
+
   sic_equalizer u_sic_equalizer (
     .clk        (clk),
     .tap        (current_tap[TAPS-1:1]),
+    .tap_sum    (current_tap_sum),
     .main_tap   (main_tap),
     .soft_line  (soft_line[TAPS-2:0]),
     .sample_i   (sample[19:10]),

@@ -9,7 +9,7 @@ module channel_estimator
   // Sample registered at edge 2 and soft history, entry k+1 is s[n-k]
   input  logic signed [9:0]           sample_i,
   input  logic signed [9:0]           sample_q,
-  input  logic [TAPS:1][23:0]         soft_line,
+  input  logic [TAPS:1][49:0]         soft_line,
 
   // Correlation control
   input  logic                        accumulate,
@@ -32,14 +32,14 @@ module channel_estimator
   output logic                        tap_reject
 );
 
-  localparam int CORR_PRODUCT_BITS = 22;
+  localparam int CORR_PRODUCT_BITS = 23;
   localparam int CORR_BITS = 28;
   localparam int NORM_BITS = 42;
 
-  logic [TAPS-1:0][CORR_PRODUCT_BITS-1:0] product_ii;
-  logic [TAPS-1:0][CORR_PRODUCT_BITS-1:0] product_qq;
-  logic [TAPS-1:0][CORR_PRODUCT_BITS-1:0] product_qi;
-  logic [TAPS-1:0][CORR_PRODUCT_BITS-1:0] product_iq;
+  logic signed [10:0]                     sample_sum;
+  logic [TAPS-1:0][CORR_PRODUCT_BITS-1:0] product_common;
+  logic [TAPS-1:0][CORR_PRODUCT_BITS-1:0] product_i;
+  logic [TAPS-1:0][CORR_PRODUCT_BITS-1:0] product_q;
   logic [TAPS-1:0][CORR_BITS-1:0]         corr_i;
   logic [TAPS-1:0][CORR_BITS-1:0]         corr_q;
   logic [TAPS-1:0][CORR_BITS-1:0]         term_i;
@@ -58,17 +58,20 @@ module channel_estimator
   logic [16:0]                            main_magnitude_i;
   logic [16:0]                            main_magnitude_q;
 
-  // Correlate the sample with the conjugate soft symbols (edge 3)
+  // Correlate the sample with the conjugate soft symbols (edge 3), three
+  // multiplies a tap: with r = a + jb and s = c + jd, r * conj(s) has the real
+  // part c(a + b) - b(c - d) and the imaginary part c(a + b) - a(c + d)
+  assign sample_sum = 11'(sample_i) + 11'(sample_q);
+
   for (genvar k = 0; k < TAPS; k++) begin : g_correlation
     always_ff @(posedge clk) begin
-      product_ii[k] <= CORR_PRODUCT_BITS'(sample_i * $signed(soft_line[k+1][11:0]));
-      product_qq[k] <= CORR_PRODUCT_BITS'(sample_q * $signed(soft_line[k+1][23:12]));
-      product_qi[k] <= CORR_PRODUCT_BITS'(sample_q * $signed(soft_line[k+1][11:0]));
-      product_iq[k] <= CORR_PRODUCT_BITS'(sample_i * $signed(soft_line[k+1][23:12]));
+      product_common[k] <= CORR_PRODUCT_BITS'($signed(soft_line[k+1][11:0]) * sample_sum);
+      product_i[k] <= CORR_PRODUCT_BITS'(sample_q * $signed(soft_line[k+1][49:37]));
+      product_q[k] <= CORR_PRODUCT_BITS'(sample_i * $signed(soft_line[k+1][36:24]));
     end
 
-    assign term_i[k] = CORR_BITS'($signed(product_ii[k])) + CORR_BITS'($signed(product_qq[k]));
-    assign term_q[k] = CORR_BITS'($signed(product_qi[k])) - CORR_BITS'($signed(product_iq[k]));
+    assign term_i[k] = CORR_BITS'($signed(product_common[k])) - CORR_BITS'($signed(product_i[k]));
+    assign term_q[k] = CORR_BITS'($signed(product_common[k])) - CORR_BITS'($signed(product_q[k]));
 
     // Accumulate over the sub-block (edge 4)
     always_ff @(posedge clk or negedge rst_n) begin

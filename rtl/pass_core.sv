@@ -70,7 +70,7 @@ module pass_core
   logic [31:0]                  tap_load_value;
   logic                         tap_switch;
   logic                         weight_switch;
-  logic [TAPS:0][23:0]          soft_line;
+  logic [TAPS:0][49:0]          soft_line;
   logic                         accumulate;
   logic                         hold;
   logic                         norm_step;
@@ -299,7 +299,7 @@ module pass_core
   energy_unit u_energy_unit (
     .clk            (clk),
     .rst_n          (rst_n),
-    .soft_symbol    (soft_line[1]),
+    .soft_symbol    (soft_line[1][23:0]),
     .accumulate     (accumulate),
     .hold           (hold),
     .floor_energy   (floor_energy),

@@ -53,8 +53,8 @@ module pass_engine
   output logic                          tap_switch,
   output logic                          weight_switch,
 
-  // Soft history, entry 0 is the newest symbol
-  output logic [TAPS:0][23:0]           soft_line,
+  // Soft history, entry 0 is the newest symbol, {I - Q, I + Q, Q, I}
+  output logic [TAPS:0][49:0]           soft_line,
 
   // Estimator control
   output logic                          accumulate,
@@ -206,8 +206,10 @@ module pass_engine
   logic [1:0]                soft_pending;
   logic [31:0]               soft_word;
   logic [31:0]               soft_newest;
-  logic [TAPS:1][23:0]       soft_history;
+  logic [25:0]               soft_newest_pair;
+  logic [TAPS:1][49:0]       soft_history;
   logic [7:0]                history_variance;
+  logic [25:0]               soft_pair;
   logic                      symbol_used;
 
   // Estimator writes
@@ -442,13 +444,15 @@ module pass_engine
     if (!rst_n) begin
       soft_pending <= '0;
       soft_newest <= '0;
+      soft_newest_pair <= '0;
       soft_history <= '0;
       history_variance <= '0;
       symbol_used <= 1'b0;
     end else begin
       soft_pending <= {soft_pending[0], !soft_rd_csb};
       soft_newest <= soft_pending[1] ? soft_word : '0;
-      soft_history[1] <= soft_newest[23:0];
+      soft_newest_pair <= soft_pending[1] ? soft_pair : '0;
+      soft_history[1] <= {soft_newest_pair, soft_newest[23:0]};
       for (int k = 2; k <= TAPS; k++) begin
         soft_history[k] <= soft_history[k-1];
       end
@@ -462,8 +466,12 @@ module pass_engine
     soft_word <= soft_rd_data;
   end
 
+  // Form I + Q and I - Q once for the three-product complex multiplies
+  assign soft_pair[12:0] = 13'($signed(soft_word[11:0])) + 13'($signed(soft_word[23:12]));
+  assign soft_pair[25:13] = 13'($signed(soft_word[11:0])) - 13'($signed(soft_word[23:12]));
+
   always_comb begin
-    soft_line[0] = soft_newest[23:0];
+    soft_line[0] = {soft_newest_pair, soft_newest[23:0]};
     for (int k = 1; k <= TAPS; k++) begin
       soft_line[k] = soft_history[k];
     end

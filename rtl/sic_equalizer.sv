@@ -5,12 +5,13 @@ module sic_equalizer
 (
   input  logic                        clk,
 
-  // Taps of the sub-block, {Q, I}
+  // Taps of the sub-block, {Q, I}, and I + Q of each
   input  logic [TAPS-1:1][31:0]       tap,
+  input  logic [TAPS-1:1][16:0]       tap_sum,
   input  logic [31:0]                 main_tap,
 
   // Soft history, entry 0 is s[n-1] while the interference is formed
-  input  logic [TAPS-2:0][23:0]       soft_line,
+  input  logic [TAPS-2:0][49:0]       soft_line,
 
   // Sample registered at edge 2
   input  logic signed [9:0]           sample_i,
@@ -23,13 +24,12 @@ module sic_equalizer
   output logic signed [31:0]          weight_qi
 );
 
-  localparam int PRODUCT_BITS = 28;
+  localparam int PRODUCT_BITS = 29;
   localparam int INT_BITS = 31;
 
-  logic signed [TAPS-1:1][PRODUCT_BITS-1:0] product_ii;
-  logic signed [TAPS-1:1][PRODUCT_BITS-1:0] product_qq;
-  logic signed [TAPS-1:1][PRODUCT_BITS-1:0] product_iq;
-  logic signed [TAPS-1:1][PRODUCT_BITS-1:0] product_qi;
+  logic [TAPS-1:1][PRODUCT_BITS-1:0]        product_common;
+  logic [TAPS-1:1][PRODUCT_BITS-1:0]        product_i;
+  logic [TAPS-1:1][PRODUCT_BITS-1:0]        product_q;
   logic signed [INT_BITS-1:0]               int_sum_i;
   logic signed [INT_BITS-1:0]               int_sum_q;
   logic signed [INT_BITS-1:0]               interference_i;
@@ -39,13 +39,14 @@ module sic_equalizer
   logic signed [15:0]                       equalized_i;
   logic signed [15:0]                       equalized_q;
 
-  // Form the interference products (edge 1)
+  // Form each tap product from three multiplies (edge 1): with h = a + jb and
+  // s = c + jd, the real part is c(a + b) - b(c + d) and the imaginary part
+  // c(a + b) - a(c - d), exactly as the four-multiply form
   for (genvar k = 1; k < TAPS; k++) begin : g_interference
     always_ff @(posedge clk) begin
-      product_ii[k] <= PRODUCT_BITS'($signed(tap[k][15:0]) * $signed(soft_line[k-1][11:0]));
-      product_qq[k] <= PRODUCT_BITS'($signed(tap[k][31:16]) * $signed(soft_line[k-1][23:12]));
-      product_iq[k] <= PRODUCT_BITS'($signed(tap[k][15:0]) * $signed(soft_line[k-1][23:12]));
-      product_qi[k] <= PRODUCT_BITS'($signed(tap[k][31:16]) * $signed(soft_line[k-1][11:0]));
+      product_common[k] <= PRODUCT_BITS'($signed(soft_line[k-1][11:0]) * $signed(tap_sum[k]));
+      product_i[k] <= PRODUCT_BITS'($signed(tap[k][31:16]) * $signed(soft_line[k-1][36:24]));
+      product_q[k] <= PRODUCT_BITS'($signed(tap[k][15:0]) * $signed(soft_line[k-1][49:37]));
     end
   end
 
@@ -54,8 +55,8 @@ module sic_equalizer
     int_sum_i = '0;
     int_sum_q = '0;
     for (int k = 1; k < TAPS; k++) begin
-      int_sum_i = int_sum_i + INT_BITS'($signed(product_ii[k])) - INT_BITS'($signed(product_qq[k]));
-      int_sum_q = int_sum_q + INT_BITS'($signed(product_iq[k])) + INT_BITS'($signed(product_qi[k]));
+      int_sum_i = int_sum_i + INT_BITS'($signed(product_common[k])) - INT_BITS'($signed(product_i[k]));
+      int_sum_q = int_sum_q + INT_BITS'($signed(product_common[k])) - INT_BITS'($signed(product_q[k]));
     end
   end
 
