@@ -43,8 +43,8 @@ reason = "The SRAM view limits address and mask slew to 0.04 ns, the last index 
 # Clock-domain crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_lane_fifo_*/write_gray", "u_lane_fifo_*/read_gray"]
-reason = "Gray pointers of the lane elastic buffers, each into a two-flop synchronizer"
+from = ["u_lane_fifo_*/write_gray", "u_lane_fifo_*/read_gray", "u_lane_fifo_*/write_binary[3]", "u_lane_fifo_*/read_binary[3]"]
+reason = "Gray pointers of the lane elastic buffers, each into a two-flop synchronizer; synthesis merges the top Gray bit with the equal top bit of the binary count"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -70,13 +70,7 @@ reason = "access and read data held from request to acknowledge, used only after
 scheme = "reset"
 from = ["core_rst_n", "lane0_rst_n", "lane1_rst_n", "lane2_rst_n", "lane3_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asynchronous reset ports, each released through a two-flop reset synchronizer in every domain that it clears"
-
-[[crossing]]
-scheme = "other"
-from = ["core_rst_n", "lane0_rst_n", "lane1_rst_n", "lane2_rst_n", "lane3_rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "in shift the reset synchronizers pass their ports straight through, and the tester holds every reset port high"
+reason = "asynchronous reset ports, each released through a two-flop reset synchronizer in every domain that it clears; in shift they are held high by case analysis and pass no crossing"
 
 # Scan, added after synthesis
 [[inserted]]
