@@ -1,0 +1,5 @@
+run,commit,stage reached,WNS,TNS,hold WNS,overflow,DRC count,core area,cells
+taps2,3b8fbbc,synthesis,,,,,,,222943
+base (TAPS 3),3b8fbbc,synthesis,,,,,,,284072
+taps4,3b8fbbc,synthesis,,,,,,,351049
+stock3 (TAPS 3 stock synthesis),af8b51c,synthesis,,,,,,,104828
