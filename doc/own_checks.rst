@@ -261,6 +261,11 @@ slots. With that copy alone, 1,500 cycles passed.
    * - ``clock-report``
      - a database path that does not exist
      - ``missing database``
+   * - ``clock-report``
+     - a copy of the functional constraints in the build folder with
+       ``set_max_transition 0.5 -clock_path [all_clocks]`` added, on
+       ``3_place.odb``
+     - ``clock-path slew limit 0.5000 ns, 2473 pins over it``
    * - ``gray-skew``
      - the placed database ``3_place.odb``
      - read pointer skew 6.0 to 6.7 ns at ``ss_100C_1v60``, D pins reached

@@ -14,6 +14,7 @@ foreach name {PDK_ROOT PINITE_ODB PINITE_SDC PINITE_CORNER MACRO_VIEWS FLOW_HOME
   if {![info exists ::env($name)]} { fail "$name is not set" }
 }
 set corner $::env(PINITE_CORNER)
+if {$corner ni {slow fast}} { fail "unknown corner '$corner'" }
 set corner_lib [dict get {slow sky130_fd_sc_hd__ss_100C_1v60 fast sky130_fd_sc_hd__ff_n40C_1v95} $corner]
 set spef [expr {[info exists ::env(PINITE_SPEF)] ? $::env(PINITE_SPEF) : ""}]
 
@@ -168,16 +169,21 @@ while {[llength $frontier] > 0} {
 if {[dict size $tree_pins] == 0} { fail "no clock-tree pins found" }
 
 # Read the clock-path slew limit as the constraints set it
-set constraints_read [file join [file dirname $::env(PINITE_ODB)] clock_report_$corner.sdc]
-if {[info exists ::env(PINITE_OUT)]} { set constraints_read $::env(PINITE_OUT)/clock_report_$corner.sdc }
+set out [expr {[info exists ::env(PINITE_OUT)] ? $::env(PINITE_OUT) : "build/own-checks/clock"}]
+file mkdir $out
+set constraints_read $out/clock_report_$corner.sdc
 write_sdc $constraints_read
+if {![file readable $constraints_read]} { fail "could not write $constraints_read" }
 set clock_path_limit ""
 set design_limit ""
 set handle [open $constraints_read]
 foreach line [split [read $handle] "\n"] {
-  if {[regexp {^set_max_transition\s+(\S+)\s+.*-clock_path} $line -> value]} {
+  if {![string match "set_max_transition *" $line]} continue
+  set value [lsearch -inline -regexp [split $line] {^[0-9.]+$}]
+  if {$value eq ""} { fail "unreadable slew limit: $line" }
+  if {[string match "* -clock_path *" $line]} {
     if {$clock_path_limit eq "" || $value < $clock_path_limit} { set clock_path_limit $value }
-  } elseif {[regexp {^set_max_transition\s+(\S+)\s+\[current_design\]} $line -> value]} {
+  } elseif {[string match {*\[current_design\]*} $line]} {
     set design_limit $value
   }
 }

@@ -19,6 +19,7 @@ foreach name {PDK_ROOT PINITE_ODB PINITE_SDC PINITE_CORNER MACRO_VIEWS FLOW_HOME
   if {![info exists ::env($name)]} { fail "$name is not set" }
 }
 set corner $::env(PINITE_CORNER)
+if {$corner ni {slow fast}} { fail "unknown corner '$corner'" }
 set corner_lib [dict get {slow sky130_fd_sc_hd__ss_100C_1v60 fast sky130_fd_sc_hd__ff_n40C_1v95} $corner]
 set spef [expr {[info exists ::env(PINITE_SPEF)] ? $::env(PINITE_SPEF) : ""}]
 set skew_limit 3.0
