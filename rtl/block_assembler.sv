@@ -94,6 +94,12 @@ module block_assembler
 
   // Ring spare
   logic                      youngest_slot;
+  logic                      young_busy;
+  logic [BRANCHES-1:0]       young_mask;
+  logic [BRANCHES-1:0][RING_ADDR_BITS-1:0] young_start;
+  logic                      old_busy;
+  logic [BRANCHES-1:0]       old_mask;
+  logic [BRANCHES-1:0][RING_ADDR_BITS-1:0] old_start;
   logic [1:0]                slot_busy_seen;
   logic [BRANCHES-1:0]       held;
   start_t                    oldest_start;
@@ -307,6 +313,14 @@ module block_assembler
     end
   end
 
+  // Order the two slots by age
+  assign young_busy = youngest_slot ? slot_busy[1] : slot_busy[0];
+  assign young_mask = youngest_slot ? slot_mask[1] : slot_mask[0];
+  assign young_start = youngest_slot ? slot_start[1] : slot_start[0];
+  assign old_busy = youngest_slot ? slot_busy[0] : slot_busy[1];
+  assign old_mask = youngest_slot ? slot_mask[0] : slot_mask[1];
+  assign old_start = youngest_slot ? slot_start[0] : slot_start[1];
+
   // Find the start of the oldest held block on each branch
   always_comb begin
     for (int b = 0; b < BRANCHES; b++) begin
@@ -316,13 +330,13 @@ module block_assembler
         held[b] = 1'b1;
         oldest_start[b] = ready_start[b];
       end
-      if (slot_busy[youngest_slot] && slot_mask[youngest_slot][b]) begin
+      if (young_busy && young_mask[b]) begin
         held[b] = 1'b1;
-        oldest_start[b] = slot_start[youngest_slot][b];
+        oldest_start[b] = young_start[b];
       end
-      if (slot_busy[!youngest_slot] && slot_mask[!youngest_slot][b]) begin
+      if (old_busy && old_mask[b]) begin
         held[b] = 1'b1;
-        oldest_start[b] = slot_start[!youngest_slot][b];
+        oldest_start[b] = old_start[b];
       end
     end
   end
