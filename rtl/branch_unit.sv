@@ -16,8 +16,8 @@ module branch_unit
   input  logic                        tap_switch,
   input  logic                        weight_switch,
 
-  // Soft history from the engine
-  input  logic [TAPS:0][49:0]         soft_line,
+  // Newest soft symbol from the engine, {I - Q, I + Q, Q, I}
+  input  logic [49:0]                 soft_symbol,
 
   // Estimator control
   input  logic                        accumulate,
@@ -42,6 +42,7 @@ module branch_unit
 );
 
   logic [19:0]              sample;
+  logic [TAPS:0][49:0]      soft_line;
   logic [TAPS-1:0][31:0]    next_tap;
   logic [TAPS-1:0][31:0]    current_tap;
   logic [TAPS-1:1][16:0]    current_tap_sum;
@@ -50,6 +51,14 @@ module branch_unit
   // Capture the read data straight from the macro
   always_ff @(posedge clk) begin
     sample <= ring_data;
+  end
+
+  // Keep the soft history next to the multipliers, newest in entry 0
+  always_ff @(posedge clk) begin
+    soft_line[0] <= soft_symbol;
+    for (int k = 1; k <= TAPS; k++) begin
+      soft_line[k] <= soft_line[k-1];
+    end
   end
 
   // Load the taps of the next sub-block

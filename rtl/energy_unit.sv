@@ -4,7 +4,7 @@ module energy_unit (
   input  logic               clk,
   input  logic               rst_n,
 
-  // Soft symbol s[n], {Q, I}
+  // Newest soft symbol, {Q, I}
   input  logic [23:0]        soft_symbol,
   input  logic               accumulate,
   input  logic               hold,
@@ -18,16 +18,20 @@ module energy_unit (
 
   localparam int ENERGY_BITS = 29;
 
+  logic [23:0]             soft_recent;
+  logic [23:0]             soft_current;
   logic [22:0]             square_i;
   logic [22:0]             square_q;
   logic [ENERGY_BITS-1:0]  term;
   logic [ENERGY_BITS-1:0]  energy;
   logic [ENERGY_BITS-1:0]  energy_held;
 
-  // Square the soft symbol (edge 3)
+  // Delay the soft symbol to its sample and square it (edge 3)
   always_ff @(posedge clk) begin
-    square_i <= 23'($signed(soft_symbol[11:0]) * $signed(soft_symbol[11:0]));
-    square_q <= 23'($signed(soft_symbol[23:12]) * $signed(soft_symbol[23:12]));
+    soft_recent <= soft_symbol;
+    soft_current <= soft_recent;
+    square_i <= 23'($signed(soft_current[11:0]) * $signed(soft_current[11:0]));
+    square_q <= 23'($signed(soft_current[23:12]) * $signed(soft_current[23:12]));
   end
 
   assign term = ENERGY_BITS'(square_i) + ENERGY_BITS'(square_q);

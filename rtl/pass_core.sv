@@ -70,7 +70,7 @@ module pass_core
   logic [31:0]                  tap_load_value;
   logic                         tap_switch;
   logic                         weight_switch;
-  logic [TAPS:0][49:0]          soft_line;
+  logic [49:0]                  soft_symbol;
   logic                         accumulate;
   logic                         hold;
   logic                         norm_step;
@@ -144,7 +144,7 @@ module pass_core
     .tap_load_value     (tap_load_value),
     .tap_switch         (tap_switch),
     .weight_switch      (weight_switch),
-    .soft_line          (soft_line),
+    .soft_symbol        (soft_symbol),
     .accumulate         (accumulate),
     .hold               (hold),
     .norm_step          (norm_step),
@@ -197,7 +197,7 @@ module pass_core
     .tap_load_value  (tap_load_value),
     .tap_switch      (tap_switch),
     .weight_switch   (weight_switch),
-    .soft_line       (soft_line),
+    .soft_symbol     (soft_symbol),
     .accumulate      (accumulate),
     .hold            (hold),
     .norm_step       (norm_step),
@@ -224,7 +224,7 @@ module pass_core
     .tap_load_value  (tap_load_value),
     .tap_switch      (tap_switch),
     .weight_switch   (weight_switch),
-    .soft_line       (soft_line),
+    .soft_symbol     (soft_symbol),
     .accumulate      (accumulate),
     .hold            (hold),
     .norm_step       (norm_step),
@@ -251,7 +251,7 @@ module pass_core
     .tap_load_value  (tap_load_value),
     .tap_switch      (tap_switch),
     .weight_switch   (weight_switch),
-    .soft_line       (soft_line),
+    .soft_symbol     (soft_symbol),
     .accumulate      (accumulate),
     .hold            (hold),
     .norm_step       (norm_step),
@@ -278,7 +278,7 @@ module pass_core
     .tap_load_value  (tap_load_value),
     .tap_switch      (tap_switch),
     .weight_switch   (weight_switch),
-    .soft_line       (soft_line),
+    .soft_symbol     (soft_symbol),
     .accumulate      (accumulate),
     .hold            (hold),
     .norm_step       (norm_step),
@@ -299,7 +299,7 @@ module pass_core
   energy_unit u_energy_unit (
     .clk            (clk),
     .rst_n          (rst_n),
-    .soft_symbol    (soft_line[1][23:0]),
+    .soft_symbol    (soft_symbol[23:0]),
     .accumulate     (accumulate),
     .hold           (hold),
     .floor_energy   (floor_energy),

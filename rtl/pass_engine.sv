@@ -53,8 +53,8 @@ module pass_engine
   output logic                          tap_switch,
   output logic                          weight_switch,
 
-  // Soft history, entry 0 is the newest symbol, {I - Q, I + Q, Q, I}
-  output logic [TAPS:0][49:0]           soft_line,
+  // Newest soft symbol, {I - Q, I + Q, Q, I}
+  output logic [49:0]                   soft_symbol,
 
   // Estimator control
   output logic                          accumulate,
@@ -107,8 +107,8 @@ module pass_engine
   // and the gain.
   localparam int LEAD = 34;
   localparam int READ_TRIGGER = LEAD - 3;
-  localparam int CONTEXT_LOAD = 3;
-  localparam int STREAM_START = 2;
+  localparam int CONTEXT_LOAD = 4;
+  localparam int STREAM_START = 3;
 
   // Estimator steps counted from the hold edge: the energy reciprocal is
   // ready at 2, each correlation is selected, multiplied and saturated over
@@ -120,16 +120,18 @@ module pass_engine
   localparam int TAP_CHECK = 6;
   localparam int WRITE_START = 4 + 2 * TAPS;
 
-  // Stream stages: index i is pipeline stage i - 2, so index 1 holds the
-  // block-buffer address (edge -1) and index 9 the LLR bytes (edge 7)
-  localparam int STAGES = 10;
+  // Stream stages: index i is pipeline stage i - 3, so index 0 holds the
+  // soft-symbol address, index 2 the block-buffer address (edge -1) and
+  // index 10 the LLR bytes (edge 7)
+  localparam int STAGES = 11;
   localparam int AT_SOFT = 0;
-  localparam int AT_RING = 1;
-  localparam int AT_READ_NEXT = 2;
-  localparam int AT_WEIGHT = 4;
-  localparam int AT_CORRELATE = 5;
-  localparam int AT_GAIN = 6;
-  localparam int AT_BYTES = 9;
+  localparam int AT_PRE_RING = 1;
+  localparam int AT_RING = 2;
+  localparam int AT_READ_NEXT = 3;
+  localparam int AT_WEIGHT = 5;
+  localparam int AT_CORRELATE = 6;
+  localparam int AT_GAIN = 7;
+  localparam int AT_BYTES = 10;
 
   // Scheduler
   logic [8:0]                spacing_left;
@@ -207,7 +209,7 @@ module pass_engine
   logic [31:0]               soft_word;
   logic [31:0]               soft_newest;
   logic [25:0]               soft_newest_pair;
-  logic [TAPS:1][49:0]       soft_history;
+  logic [7:0]                soft_variance;
   logic [7:0]                history_variance;
   logic [25:0]               soft_pair;
   logic                      symbol_used;
@@ -393,7 +395,8 @@ module pass_engine
     end
   end
 
-  // Address the soft symbols two cycles ahead of the samples
+  // Address the soft symbols three cycles ahead of the samples, so each
+  // branch can register its own copy
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       soft_rd_csb <= 1'b1;
@@ -418,8 +421,8 @@ module pass_engine
       ring_rd_addr <= '0;
     end else begin
       for (int b = 0; b < 4; b++) begin
-        ring_rd_en[b] <= stage_valid[AT_SOFT] & stream_mask[b];
-        ring_rd_addr[b] <= stream_start[b] + {2'b00, stage_symbol[AT_SOFT]};
+        ring_rd_en[b] <= stage_valid[AT_PRE_RING] & stream_mask[b];
+        ring_rd_addr[b] <= stream_start[b] + {2'b00, stage_symbol[AT_PRE_RING]};
       end
     end
   end
@@ -432,31 +435,28 @@ module pass_engine
       for (int x = 0; x < 2; x++) begin
         if (decide && !start_new && pass_slot == 1'(x)) begin
           slot_soft_reading[x] <= 1'b1;
-        end else if (stage_valid[AT_RING] && stage_symbol[AT_RING] == 8'd255 && stream_slot == 1'(x)) begin
+        end else if (stage_valid[AT_PRE_RING] && stage_symbol[AT_PRE_RING] == 8'd255 && stream_slot == 1'(x)) begin
           slot_soft_reading[x] <= 1'b0;
         end
       end
     end
   end
 
-  // Register the soft symbols and keep their history
+  // Register the soft symbol and delay its variance to the correlation
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       soft_pending <= '0;
       soft_newest <= '0;
       soft_newest_pair <= '0;
-      soft_history <= '0;
+      soft_variance <= '0;
       history_variance <= '0;
       symbol_used <= 1'b0;
     end else begin
       soft_pending <= {soft_pending[0], !soft_rd_csb};
       soft_newest <= soft_pending[1] ? soft_word : '0;
       soft_newest_pair <= soft_pending[1] ? soft_pair : '0;
-      soft_history[1] <= {soft_newest_pair, soft_newest[23:0]};
-      for (int k = 2; k <= TAPS; k++) begin
-        soft_history[k] <= soft_history[k-1];
-      end
-      history_variance <= soft_newest[31:24];
+      soft_variance <= soft_newest[31:24];
+      history_variance <= soft_variance;
       symbol_used <= history_variance <= slot_var_limit[stream_slot];
     end
   end
@@ -470,12 +470,7 @@ module pass_engine
   assign soft_pair[12:0] = 13'($signed(soft_word[11:0])) + 13'($signed(soft_word[23:12]));
   assign soft_pair[25:13] = 13'($signed(soft_word[11:0])) - 13'($signed(soft_word[23:12]));
 
-  always_comb begin
-    soft_line[0] = {soft_newest_pair, soft_newest[23:0]};
-    for (int k = 1; k <= TAPS; k++) begin
-      soft_line[k] = soft_history[k];
-    end
-  end
+  assign soft_symbol = {soft_newest_pair, soft_newest[23:0]};
 
   // Start the tap reads of a sub-block
   always_comb begin
