@@ -19,8 +19,15 @@ puts "report_placed: ss_100C_1v60, placement parasitics, ideal clocks"
 report_tns
 report_wns
 report_worst_slack -max
+puts "report_placed: setup violations [sta::endpoint_violation_count max], hold violations [sta::endpoint_violation_count min]"
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -violators
 report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end
-report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap fanout}
+
+# List the worst paths by start and end
+foreach path [find_timing_paths -path_delay max -group_path_count 30 -endpoint_path_count 1 -sort_by_slack] {
+  puts [format "report_placed: path %.3f ns %s -> %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+report_checks -path_delay max -group_path_count 1 -sort_by_slack -format full_clock_expanded -fields {slew cap fanout}
 report_checks -path_delay min -group_path_count 5 -format end
