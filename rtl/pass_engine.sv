@@ -427,13 +427,15 @@ module pass_engine
     end
   end
 
-  // Mark a slot from the decision of a later pass until its last soft read
+  // Mark a slot from the start of a later pass until its last soft read. The
+  // mark starts with the pass and not at the decision, because the decoder
+  // may deliver the last words of the previous stream until the start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_soft_reading <= '0;
     end else begin
       for (int x = 0; x < 2; x++) begin
-        if (decide && !start_new && pass_slot == 1'(x)) begin
+        if (stage_valid[AT_PRE_RING] && stage_symbol[AT_PRE_RING] == 8'd0 && !stream_first && stream_slot == 1'(x)) begin
           slot_soft_reading[x] <= 1'b1;
         end else if (stage_valid[AT_PRE_RING] && stage_symbol[AT_PRE_RING] == 8'd255 && stream_slot == 1'(x)) begin
           slot_soft_reading[x] <= 1'b0;
