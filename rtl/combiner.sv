@@ -35,10 +35,14 @@ module combiner (
   logic signed [19:0]             combined_q;
   logic [12:0]                    recip;
   logic [4:0]                     shift;
+  logic [SCALED_BITS-1:0]         fit_mask_next;
+  logic [SCALED_BITS-1:0]         fit_mask;
+  logic                           overflow_i;
+  logic                           overflow_q;
   logic signed [SCALED_BITS-1:0]  scaled_i;
   logic signed [SCALED_BITS-1:0]  scaled_q;
-  logic signed [SCALED_BITS-1:0]  scaled_shifted_i;
-  logic signed [SCALED_BITS-1:0]  scaled_shifted_q;
+  logic signed [15:0]             scaled_shifted_i;
+  logic signed [15:0]             scaled_shifted_q;
 
   // Zero the branches outside the mask, then sum in one adder tree
   always_comb begin
@@ -68,23 +72,35 @@ module combiner (
     combined_q <= saturate_20(sum_shifted_q);
   end
 
-  // Take the gain of the sub-block as its first symbol arrives
+  // Take the gain of the sub-block as its first symbol arrives, with a mask
+  // of the product bits that must equal the sign for the shifted value to fit
+  always_comb begin
+    for (int i = 0; i < SCALED_BITS; i++) begin
+      fit_mask_next[i] = (i >= 32'(gain_shift) + 15);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (gain_switch) begin
       recip <= gain_recip;
       shift <= gain_shift;
+      fit_mask <= fit_mask_next;
     end
   end
 
-  // Scale by the reciprocal of the branch power (edge 6)
+  // Scale by the reciprocal of the branch power (edge 6). The overflow test
+  // reads the product through the mask, in parallel with the shift, to keep
+  // the shifter out of the saturation path.
   assign scaled_i = combined_i * $signed({1'b0, recip});
   assign scaled_q = combined_q * $signed({1'b0, recip});
-  assign scaled_shifted_i = scaled_i >>> shift;
-  assign scaled_shifted_q = scaled_q >>> shift;
+  assign scaled_shifted_i = 16'(scaled_i >>> shift);
+  assign scaled_shifted_q = 16'(scaled_q >>> shift);
+  assign overflow_i = ((scaled_i ^ {SCALED_BITS{scaled_i[SCALED_BITS-1]}}) & fit_mask) != '0;
+  assign overflow_q = ((scaled_q ^ {SCALED_BITS{scaled_q[SCALED_BITS-1]}}) & fit_mask) != '0;
 
   always_ff @(posedge clk) begin
-    estimate_i <= saturate_16(scaled_shifted_i);
-    estimate_q <= saturate_16(scaled_shifted_q);
+    estimate_i <= overflow_i ? limit_16(scaled_i[SCALED_BITS-1]) : scaled_shifted_i;
+    estimate_q <= overflow_q ? limit_16(scaled_q[SCALED_BITS-1]) : scaled_shifted_q;
   end
 
   function automatic logic signed [19:0] saturate_20(input logic signed [SUM_BITS-1:0] value);
@@ -97,14 +113,8 @@ module combiner (
     end
   endfunction
 
-  function automatic logic signed [15:0] saturate_16(input logic signed [SCALED_BITS-1:0] value);
-    if (value > $signed(SCALED_BITS'(32767))) begin
-      return 16'sh7fff;
-    end else if (value < -$signed(SCALED_BITS'(32768))) begin
-      return 16'sh8000;
-    end else begin
-      return value[15:0];
-    end
+  function automatic logic signed [15:0] limit_16(input logic negative);
+    return negative ? 16'sh8000 : 16'sh7fff;
   endfunction
 
 endmodule
