@@ -142,7 +142,8 @@ Pins
 
 ``flow/scripts/pins.tcl`` writes the west pin order for the lane receivers to
 ``pinite_teq_west_pins.csv`` in the run's results folder (pin, lane and
-height of the pin's centre in um).
+height of the pin's centre in um). ``make pin-order`` copies it to
+``doc/generated/pinite_teq_west_pins.csv``, which holds the order of this run.
 
 Power grid and routing
 ----------------------

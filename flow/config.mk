@@ -50,6 +50,7 @@ export ADDER_MAP_FILE =
 # Floorplan
 export PINITE_UTILIZATION = 46
 export PINITE_ASPECT = 1.6
+# ORFS needs a first floorplan from these; floorplan.tcl then sizes the core on the site and row grid.
 export CORE_UTILIZATION = $(PINITE_UTILIZATION)
 export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 10

@@ -60,7 +60,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports llr_*]
 set_input_delay {*}$outside -max 6.7 [get_ports apr_*]
 set_input_delay {*}$outside -min 0.0 [get_ports apr_*]
 
-# Scan ports, which are stitched but idle in this mode
+# Scan ports, idle in this mode
 set_input_delay {*}$outside -max 10.0 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0.0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 10.0 [get_ports scan_out*]
