@@ -406,8 +406,8 @@ module pass_engine
         soft_rd_csb <= stream_first;
         soft_rd_addr <= {stream_slot, 8'd0};
       end else begin
-        soft_rd_csb <= !(stage_valid[0] & (stage_symbol[0] != 8'd255) & !stream_first);
-        soft_rd_addr <= {stream_slot, stage_symbol[0] + 8'd1};
+        soft_rd_csb <= !(stage_valid[AT_SOFT] & (stage_symbol[AT_SOFT] != 8'd255) & !stream_first);
+        soft_rd_addr <= {stream_slot, stage_symbol[AT_SOFT] + 8'd1};
       end
     end
   end
