@@ -445,16 +445,18 @@ The decoder returns 256 a priori words for each pass that is not the block's
 last, in order, starting with ``apr_first``. The slot is taken from
 ``apr_block`` in the cycle of ``apr_first``, and later words of the stream go
 to the same slot at symbols 1 to 255. A word is written unless its slot is
-running a pass after its first (from 4 cycles before that pass starts until
-its last soft symbol has been read), or it lies
+running a pass after its first (from the start of that pass until its last
+soft symbol has been read), or it lies
 beyond symbol 255, or no ``apr_first`` has been seen since the core reset.
 Dropped words are counted in ``APR_ERRORS``. Words for a free slot, or for a
 slot in its first pass, are written, which is harmless because the next pass
 of that slot reads only the words of its own block.
 
-The decoder must deliver the whole stream for a pass no later than 4 cycles
-before the next pass of that slot starts, which is at least 263 cycles after
-the pass ends.
+The decoder must deliver the whole stream for a pass, in order, before the
+next pass of that slot starts, which is at least 263 cycles after the pass
+ends. A word then always reaches the soft-symbol macro before the pass reads
+its symbol, because the soft mapper writes it 5 cycles after the port and the
+pass reads a soft symbol 3 cycles ahead of its sample.
 
 Lanes, rings and blocks
 -----------------------
