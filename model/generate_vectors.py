@@ -46,6 +46,9 @@ OP_FLOOD_CLEAR = 15
 OP_WAIT_CLEAR = 16
 OP_WINDOW = 17
 OP_NOTE = 18
+OP_LANE_BURST = 19
+OP_CORE_CLOCK = 20
+OP_LANE_EXPECT = 21
 
 AFTER_DRAIN = 0xFFFFFFFF
 AT_RECORD = 0x80000000
@@ -60,13 +63,15 @@ COUNTERS = {"BLOCKS_DONE": 0x20, "PASSES_DONE": 0x21, "DESKEW_ERRORS": 0x22, "FR
 
 
 class BlockSpec:
-    def __init__(self, data, mask, missing, silent, discard, apr_zero):
+    def __init__(self, data, mask, missing, silent, discard, apr_zero, cut=None, apr_weak=0):
         self.data = data
         self.mask = mask
         self.missing = set(missing)
         self.silent = set(silent)
         self.discard = discard
         self.apr_zero = apr_zero
+        self.cut = dict(cut or {})
+        self.apr_weak = apr_weak
         self.position = None
 
 
@@ -96,12 +101,14 @@ class Scenario:
         self.queued = 0
         self.position = 0
         self.checks = []
+        self.tail = []
 
     # Stream building
 
-    def block(self, modulation=0, mask=None, zero=False, missing=(), silent=(), discard=None, apr_zero=False):
+    def block(self, modulation=0, mask=None, zero=False, missing=(), silent=(), discard=None, apr_zero=False,
+              cut=None, apr_weak=0):
         data = self.transmitter.block(modulation, zero)
-        spec = BlockSpec(data, mask, missing, silent, discard, apr_zero)
+        spec = BlockSpec(data, mask, missing, silent, discard, apr_zero, cut, apr_weak)
         spec.position = self.position
         self.position += model.BLOCK_SYMBOLS
         self.items.append(("block", spec))
@@ -196,7 +203,7 @@ class Scenario:
                 if lane in item.silent:
                     continue
                 base = self.skews[lane] + item.position
-                for n in range(model.BLOCK_SYMBOLS):
+                for n in range(item.cut.get(lane, model.BLOCK_SYMBOLS)):
                     word = (1 << 21) | model.pack_sample(item.data.samples[lane][n])
                     if n == 0 and lane not in item.missing:
                         word |= 1 << 20
@@ -254,6 +261,9 @@ class Scenario:
         if getattr(self, "reset_between", None) is not None and not self.resets:
             self.build_schedule_only()
             place_reset_between(self)
+        # writes triggered after the placed reset follow it in the script
+        for trigger, address, data in getattr(self, "later_writes", ()):
+            self.write(trigger, address, data)
         self.derive_masks()
         low, dropped_low = self.schedule((READY_LATENCY[0], WRITE_LATENCY[1]))
         high, dropped_high = self.schedule((READY_LATENCY[1], WRITE_LATENCY[0]))
@@ -289,6 +299,8 @@ class Scenario:
             build_throughput(self)
         if getattr(self, "finish", None):
             self.add_end_checks(*self.finish)
+        for action in self.tail:
+            self.act(AFTER_DRAIN, *action)
 
     def build_schedule_only(self):
         self.derive_masks()
@@ -321,7 +333,7 @@ class Scenario:
                 datapath.reset()
                 segment = p.segment
             spec = by_index[p.block]
-            datapath.run(p, spec.data, CODING_GAIN, spec.apr_zero)
+            datapath.run(p, spec.data, CODING_GAIN, spec.apr_zero, spec.apr_weak)
 
     # Expected counters over the last segment
 
@@ -501,6 +513,18 @@ def scenario_resets():
     s.read(0, 0x00, 0x50544551)
     s.read(0, 0x05, 200, 0xFF)
     s.end_checks()
+
+    # core reset asserted and released while clk_core is stopped, with lane 1
+    # words before, during and after it; a first core reset clears the read
+    # pointer, so about five words have been read when the clock stops
+    s.tail += [(OP_SYNC,), (OP_NOTE, 400),
+               (OP_ASSERT, RESET_CORE), (OP_DELAY, 0, 0, 125000), (OP_RELEASE, RESET_CORE),
+               (OP_DELAY, 0, 0, 1000000),
+               (OP_LANE_BURST, 1, 36, s.lane_ps), (OP_DELAY, 0, 0, 230000),
+               (OP_CORE_CLOCK, 0), (OP_DELAY, 0, 0, 100000),
+               (OP_ASSERT, RESET_CORE), (OP_DELAY, 0, 0, 250000), (OP_RELEASE, RESET_CORE),
+               (OP_DELAY, 0, 0, 1300000), (OP_CORE_CLOCK, 1), (OP_DELAY, 0, 0, 1000000),
+               (OP_LANE_EXPECT, 1, 0, 0x10 | 8), (OP_READ, 0xFFFFFFFF, 0x00, 0x50544551)]
     return s
 
 
@@ -614,6 +638,11 @@ def scenario_registers():
         s.block(0)
     s.cleared_at = s.index_cycle(idle) + 400
     s.end_checks(since=s.cleared_at)
+
+    # lane 2 sends words faster than the core drains them, so its buffer
+    # overflows; then the count is cleared by a write
+    s.tail += [(OP_SYNC,), (OP_NOTE, 310), (OP_LANE_BURST, 2, 64, 10000), (OP_DELAY, 0, 0, 2000000),
+               (OP_LANE_EXPECT, 2, 1, 0), (OP_WRITE, 0, 0x32, 0x1), (OP_READ, 0xFFF, 0x32, 0)]
     return s
 
 
@@ -638,6 +667,25 @@ def scenario_stop():
     s.block(0, zero=True)
     for _ in range(3):
         s.block(0)
+    # weak a priori (5 toward each bit), so every sub-block energy lies
+    # between 2^17 and 2^18, far above the energy floor
+    s.block(0, apr_weak=5)
+    s.block(0)
+    # lane 0 loses the second half of a block, which its next marker discards
+    # as a framing error; branch 0's start addresses are then offset by 128
+    s.block(0, cut={0: 128}, discard="FRAMING_ERRORS")
+    s.block(0)
+    s.block(0)
+    # lanes 3, 2 and 1 stop in mid-block one after another without a reset;
+    # each such block waits on its lost branch while the host drops that
+    # branch, and the later blocks go through with the smaller mask
+    lost = set()
+    for lane, mask in ((3, 0x7), (2, 0x3), (1, 0x1)):
+        spec = s.block(0, silent=set(lost), cut={lane: 128}, discard="waiting")
+        s.write(s.lane0_index(spec, 160), 0x03, mask)
+        lost.add(lane)
+        for _ in range(2):
+            s.block(0, silent=set(lost))
     s.sign_check_from = 12
     s.end_checks()
     return s
@@ -646,8 +694,8 @@ def scenario_stop():
 def scenario_config():
     s = Scenario("config", 20, skews=(0, 8, 3, 14), watchdog_us=900)
     blocks = []
-    for k in range(18):
-        blocks.append(s.block(1 if 4 <= k <= 9 else 0))
+    for k in range(22):
+        blocks.append(s.block(1 if 4 <= k <= 9 else 0, zero=(k == 19)))
     # modulation and iterations change while two blocks are in flight
     s.write(s.lane0_index(blocks[4], 128), 0x02, 0x5)
     s.write(s.lane0_index(blocks[4], 128), 0x04, 110)
@@ -661,6 +709,11 @@ def scenario_config():
     s.write(s.lane0_index(blocks[10], 128), 0x02, 0x6)
     s.write(s.lane0_index(blocks[12], 128), 0x02, 0x4)
     s.reset_between = 15
+    # FLOOR_TAP of 0 reaches only block 19, whose samples are zero, so its
+    # zero fit is kept and the next block's first pass inherits zero taps;
+    # the other slot keeps the floor of 16 copied with its own block
+    s.later_writes = [(s.lane0_index(blocks[19], 150), 0x06, 0x00000001),
+                      (s.lane0_index(blocks[20], 150), 0x06, 0x00100001)]
     s.end_checks()
     return s
 

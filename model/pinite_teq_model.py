@@ -303,6 +303,15 @@ def apriori_word(llr_word, bits, modulation, coding_gain):
     return word
 
 
+def weak_apriori_word(bits, level):
+    """A priori of a fixed small size toward the transmitted bits."""
+    word = 0
+    for i in range(4):
+        value = level if bits[i] == 0 else -level
+        word |= (value & 0xFF) << (8 * i)
+    return word
+
+
 # Pass schedule at block granularity
 
 class Pass:
@@ -414,7 +423,7 @@ class Datapath:
         self.soft = [None, None]
         self.current = [None, None]
 
-    def run(self, entry, block, apriori_gain, apriori_zero=False):
+    def run(self, entry, block, apriori_gain, apriori_zero=False, apriori_weak=0):
         slot = entry.slot
         config = entry.config
         first = entry.index == 0
@@ -442,6 +451,8 @@ class Datapath:
         if not entry.last:
             if apriori_zero:
                 entry.apriori = [w & 0 for w in words]
+            elif apriori_weak:
+                entry.apriori = [weak_apriori_word(block.bits[n], apriori_weak) for n in range(BLOCK_SYMBOLS)]
             else:
                 entry.apriori = [apriori_word(words[n], block.bits[n], config.modulation, apriori_gain)
                                  for n in range(BLOCK_SYMBOLS)]

@@ -21,6 +21,9 @@ module pinite_teq_tb;
   localparam int OP_WAIT_CLEAR = 16;
   localparam int OP_WINDOW = 17;
   localparam int OP_NOTE = 18;
+  localparam int OP_LANE_BURST = 19;
+  localparam int OP_CORE_CLOCK = 20;
+  localparam int OP_LANE_EXPECT = 21;
 
   localparam logic [31:0] AFTER_DRAIN = 32'hFFFF_FFFF;
   localparam int SCRIPT_WORDS = 8192;
@@ -214,13 +217,20 @@ module pinite_teq_tb;
   end
 
   // Clock generators on absolute times, so periods in ps do not drift
+  // Hold clk_core low while stopped; it stops at a falling edge and restarts
+  // at a rising edge of the same schedule, so no pulse is shortened.
+  bit core_clock_stopped = 0;
+  bit core_level = 0;
+
   initial begin
     realtime next;
     #1;
     next = 1.0 + core_ps / 2000.0;
     forever begin
       #(next - $realtime);
-      clk_core = ~clk_core;
+      core_level = ~core_level;
+      if (!core_level) clk_core = 1'b0;
+      else if (!core_clock_stopped) clk_core = 1'b1;
       next = next + core_ps / 2000.0;
     end
   end
@@ -239,10 +249,16 @@ module pinite_teq_tb;
   // The lane clocks run from the start, so each lane's reset synchronizer is
   // released before its first word; word 0 is sampled at the edge at the lane
   // start time plus the lane's phase.
+  // A burst replaces a lane's words with non-marker words at its own period
+  int burst_left [4] = '{0, 0, 0, 0};
+  real burst_ps [4];
+  int burst_sent [4] = '{0, 0, 0, 0};
+
   for (genvar g = 0; g < 4; g++) begin : lanes
     int index = 0;
     realtime lane_next;
     int lead_edges;
+    real half_ps;
 
     initial begin
       #1;
@@ -251,18 +267,24 @@ module pinite_teq_tb;
       lane_next = (lane_start_ps + lane_phase_ps[g] - real'(lead_edges) * lane_ps) / 1000.0;
       drive_word(index);
       forever begin
+        half_ps = (burst_left[g] > 0) ? burst_ps[g] / 2.0 : lane_ps / 2.0;
         #(lane_next - $realtime);
         lane_clk[g] = 1'b1;
-        lane_next = lane_next + lane_ps / 2000.0;
+        lane_next = lane_next + half_ps / 1000.0;
         #(lane_next - $realtime);
         lane_clk[g] = 1'b0;
-        lane_next = lane_next + lane_ps / 2000.0;
+        lane_next = lane_next + half_ps / 1000.0;
       end
     end
 
     task automatic drive_word(input int position);
       logic [23:0] word;
       word = (position >= 0 && position < lane_entries) ? lane_mem[position][g * 24 +: 24] : 24'b0;
+      if (burst_left[g] > 0) begin
+        word = {2'b00, 1'b1, 1'b0, 20'(32'h5A000 + burst_sent[g])};
+        burst_left[g]--;
+        burst_sent[g]++;
+      end
       lane_valid[g] <= word[21];
       lane_marker[g] <= word[20] & word[21];
       lane_data[g] <= word[21] ? word[19:0] : 20'b0;
@@ -294,6 +316,7 @@ module pinite_teq_tb;
   int records_done = 0;
   int current = 0;
   int segment = 0;
+  int segment_first_record = 0;
   bit window_open = 0;
 
   initial begin
@@ -415,6 +438,7 @@ module pinite_teq_tb;
         end
         segment++;
         while (current < record_count && record_segment[current] < segment) current++;
+        segment_first_record = current;
         passes_first_seen = 0;
         passes_completed = 0;
         blocks_first_seen = 0;
@@ -526,6 +550,7 @@ module pinite_teq_tb;
   localparam int KIND_APR = 7;
   localparam int KIND_PERIOD = 8;
   localparam int KIND_FLOOD = 9;
+  localparam int KIND_LANE_EXPECT = 10;
 
   request_t queue [$];
   logic [31:0] saved [16];
@@ -574,8 +599,13 @@ module pinite_teq_tb;
       if (!aborted && request.write && reg_rdata !== 32'b0)
         fail($sformatf("reg_rdata %08h during the acknowledge of a write to %s", reg_rdata,
                        register_name(request.address)));
+      // Change the access lines together with the request drop, which the
+      // handshake allows once reg_ack is high
       #0.1;
       reg_req = 1'b0;
+      reg_write = ~request.write;
+      reg_addr = ~request.address;
+      reg_wdata = ~request.data;
       if (!aborted) begin
         do @(posedge reg_clk); while (reg_ack === 1'b1 && reg_rst_n);
         finish_request(request);
@@ -639,6 +669,18 @@ module pinite_teq_tb;
         end
       end
       KIND_FLOOD: check_flood(value);
+      KIND_LANE_EXPECT: begin
+        $display("LANE_%0d overflows %0d high-water %0d", request.address - 8'h30, value[7:0], value[11:8]);
+        if (value[7:0] < request.expect_value[7:0])
+          fail($sformatf("lane %0d shows %0d elastic-buffer overflows, expected at least %0d",
+                         request.address - 8'h30, value[7:0], request.expect_value[7:0]));
+        if (request.mask[4] && value[11:8] != request.mask[3:0])
+          fail($sformatf("lane %0d high-water fill %0d, expected %0d", request.address - 8'h30, value[11:8],
+                         request.mask[3:0]));
+        if (value[11:8] > 8)
+          fail($sformatf("lane %0d high-water fill %0d is above the 8 entries", request.address - 8'h30,
+                         value[11:8]));
+      end
       default: ;
     endcase
   endtask
@@ -787,6 +829,22 @@ module pinite_teq_tb;
           end
         end
         OP_NOTE: $display("PROGRESS %0t ps step %0d", $time, a);
+        OP_LANE_BURST: begin
+          burst_ps[a[1:0]] = real'(c);
+          burst_sent[a[1:0]] = 0;
+          burst_left[a[1:0]] = b;
+          $display("PROGRESS %0t ps lane %0d sends %0d words at %0d ps", $time, a[1:0], b, c);
+        end
+        OP_CORE_CLOCK: begin
+          if (a == 0) begin
+            core_clock_stopped = 1;
+            $display("PROGRESS %0t ps clk_core stops", $time);
+          end else begin
+            core_clock_stopped = 0;
+            $display("PROGRESS %0t ps clk_core runs again", $time);
+          end
+        end
+        OP_LANE_EXPECT: enqueue(0, 8'h30 + a[7:0], 0, KIND_LANE_EXPECT, b, c);
         default: fail($sformatf("unknown script operation %0d", op));
       endcase
     end
@@ -821,7 +879,20 @@ module pinite_teq_tb;
         if (record_first[p] >= 0 && record_first[p + 3] >= 0) begin
           intervals++;
           if (record_first[p + 3] - record_first[p] > largest) largest = record_first[p + 3] - record_first[p];
+          if (record_first[p + 3] - record_first[p] != 790)
+            fail($sformatf("passes %0d to %0d start %0d cycles apart, expected exactly 790", p, p + 3,
+                           record_first[p + 3] - record_first[p]));
+        end else begin
+          fail($sformatf("pass %0d or %0d of the backlogged window was not seen", p, p + 3));
         end
+      end
+      // Check each spacing against the 263, 263, 264 pattern, counted from the
+      // first pass after the core reset
+      for (int p = throughput_window_start; p < throughput_window_end; p++) begin
+        if (record_first[p] >= 0 && record_first[p + 1] >= 0 &&
+            record_first[p + 1] - record_first[p] != (((p - segment_first_record) % 3 == 2) ? 264 : 263))
+          fail($sformatf("passes %0d and %0d start %0d cycles apart, expected %0d", p, p + 1,
+                         record_first[p + 1] - record_first[p], ((p - segment_first_record) % 3 == 2) ? 264 : 263));
       end
       if (intervals == 0) fail("no backlogged interval measured");
       $display("PROGRESS %0t ps %0d intervals of three passes in the backlogged window", $time, intervals);
