@@ -73,8 +73,10 @@ A trigger is a lane 0 cycle number, a pass record number with bit 31 set, or
 engine has stayed idle for the drain time. The operations are register
 writes and reads with an expected value and mask, counter reads checked
 against bounds, reset assertion and release, delays, lone a priori words, a
-flood of dropped a priori words with a clearing write inside it, and the
-throughput window.
+flood of dropped a priori words with a clearing write inside it, the
+throughput window, a burst of non-marker words on one lane at a period of its
+own, stopping and restarting ``clk_core``, and a read of ``LANE_N`` with a
+smallest overflow count and an exact high-water fill.
 
 Testbench
 ---------
@@ -83,7 +85,9 @@ The clocks are generated on absolute times, so their periods in ps do not
 drift: ``clk_core`` 13.333 ns, ``reg_clk`` 20.0 ns and the lanes at the period
 of the run. Lane ``N`` starts at its own phase and plays its column of the
 lane file, one word each rising edge, and keeps playing while its reset is
-asserted.
+asserted. A stopped ``clk_core`` stays low from its next falling edge and
+restarts at a rising edge of the same schedule. During a burst a lane clock
+runs at the burst period and the lane sends valid words without a marker.
 
 The LLR checker takes the next expected pass at every ``llr_first``. It
 compares ``llr_block``, ``llr_pass`` and ``llr_last_pass`` with the header and
@@ -98,9 +102,12 @@ priori stream, fails every pass of the segment that the model requires to be
 complete by then, and moves to the first pass after the reset. ``llr_valid``
 must stay low during the reset.
 
-The host performs each register access with the four-phase handshake. It
-fails ``reg_ack`` while ``reg_rst_n`` is low, an acknowledge rising more than
-four register cycles into a core reset, and nonzero ``reg_rdata`` after a
+The host performs each register access with the four-phase handshake. In the
+cycle in which it sees ``reg_ack`` high it drops ``reg_req`` and inverts
+``reg_write``, ``reg_addr`` and ``reg_wdata`` at the same time, which the
+handshake allows, and it raises the next queued request in the first
+``reg_clk`` cycle after ``reg_ack`` falls. It fails ``reg_ack`` while
+``reg_rst_n`` is low, an acknowledge rising more than four register cycles into a core reset, and nonzero ``reg_rdata`` after a
 write. An access in flight when ``reg_rst_n`` asserts is dropped by the host.
 
 At the end of every run the testbench reads ``BLOCKS_DONE``,
@@ -156,8 +163,10 @@ Runs
      - every LLR, ``FIGURE block_cycles N`` with ``N`` the largest distance
        from the first LLR of pass ``p`` to that of pass ``p + 3`` over the
        backlogged window (from the fourth first pass to the last first pass),
-       fails above 790, and checks that ``WAIT_CYCLES`` and
-       ``FALLBACK_PASSES`` do not change over the window
+       fails above 790; every such distance must be exactly 790 and each
+       distance between consecutive passes must follow the 263, 263, 264
+       pattern counted from the first pass after the core reset; checks that
+       ``WAIT_CYCLES`` and ``FALLBACK_PASSES`` do not change over the window
    * - ``+test=resets``
      - QPSK, 16 blocks
      - a core reset alone of 125 ns mid-block, with a write held through it
@@ -166,7 +175,10 @@ Runs
        iterate (they finish with correct LLRs and the filling block is
        discarded); a register reset alone of 60 ns cutting an access in
        flight; after each reset a register access, an a priori word and a
-       lane word in the first cycle
+       lane word in the first cycle; at the end a core reset asserted and
+       released while ``clk_core`` is stopped, with lane 1 words before,
+       during and after it, after which lane 1's buffer must show a
+       high-water fill of exactly 8
    * - ``+test=reset_sweep``
      - QPSK, 42 blocks, random configuration at the start
      - eight lane resets alone, then four core resets alone and four of all
@@ -180,23 +192,35 @@ Runs
        3, field widths, writes to read-only and unmapped addresses, a write
        during a pass that reaches only the next block, ``PASSES_DONE`` and
        ``BLOCKS_DONE`` read while they count, a clearing write of
-       ``APR_ERRORS`` inside a flood of dropped words, and every counter
-       cleared by a write
+       ``APR_ERRORS`` inside a flood of dropped words, every counter cleared
+       by a write, and at the end 64 words on lane 2 at 10 ns, faster than
+       the core drains them, which must count at least one overflow in
+       ``LANE_2`` before a write clears it
    * - ``+test=stop``
-     - QPSK, 17 blocks
+     - QPSK, 31 blocks
      - DR-1: the lanes stop mid-stream and every block's last pass comes out;
        two blocks in a row without a lane 0 marker are discarded (two deskew
        errors, then one framing error); a block of zero samples with markers
        and no a priori (energy floor) and one with strong a priori (tap floor),
-       after which the output recovers within two blocks
+       after which the output recovers within two blocks; a block with weak
+       a priori (5 toward each bit), whose sub-block energies lie between
+       2^17 and 2^18; lane 0 losing the second half of a block, which its
+       next marker discards as a framing error and which offsets branch 0's
+       start addresses by 128; then lanes 3, 2 and 1 stop in mid-block one
+       after another, the host drops each lost branch, and the later blocks
+       go through on three, two and one branch while up to three blocks wait
+       on their lost branches
    * - ``+test=config``
-     - QPSK and 16-QAM, 18 blocks
+     - QPSK and 16-QAM, 22 blocks
      - DR-3: modulation, iterations, noise scale and variance limit changed
        while two blocks are in flight, each keeping its own copy; the branch
        enable changed while blocks fill and iterate, each keeping the mask it
        opened with; iterations changed from 3 to 2 in traffic and a core
        reset between passes, with ``llr_pass`` and ``llr_last_pass`` checked on
-       every word
+       every word; ``FLOOR_TAP`` written as 0 for one block of zero samples
+       with strong a priori and back to 16 for the next, so the zero fit is
+       kept in that block's slot alone and the next first pass inherits zero
+       taps
    * - ``+test=lanes``
      - QPSK, 18 blocks
      - DR-7: lane 2 falls silent, two blocks end in deskew errors, its branch
@@ -250,35 +274,68 @@ reading.
 - Bits of a register outside its fields are not compared.
 - ``FLOOR_ENERGY`` is never 0 in the vectors, because the reciprocal of an
   energy below 32 is not defined.
+- A block whose lane stops in mid-block without a reset is never ready. It is
+  counted in no counter and waits until a framing error or a reset of that
+  lane discards it, while later blocks with a mask that leaves the lane out
+  go through. The specification sets no limit on such waiting blocks, and the
+  ``stop`` run keeps at most three waiting while a fourth fills.
+- A core reset works without ``clk_core``, because it asserts asynchronously.
+  When it is asserted and released while ``clk_core`` is stopped, the lane
+  side accepts 8 words after its own release and drops the rest, so the core
+  sees a fill of exactly 8 when its clock restarts. The overflow count of
+  that case is not compared, because the overflow event crosses as a toggle
+  and several overflows while ``clk_core`` is stopped are seen as at most
+  one.
+- A lane clock faster than ``clk_core`` is outside the lane's rated 24 MHz
+  and is used only to fill a buffer while the core runs. The bench then
+  expects at least one overflow in ``LANE_N`` and a high-water fill of at
+  most 8, and compares no exact count.
 
 Results on the RTL
 ------------------
 
-The twelve runs take about 10 s together under ``signoff run --only
-design,bench`` (each run 0.4 to 0.9 s). On the RTL as it stands every run
-fails on the two misses below, which stay open. Apart from them the RTL
-agrees with the model in every run: every pass arrives in the predicted
-order with the right slot, pass and last-pass qualifiers, every LLR of
-sub-blocks 0 to 6 matches, the counters, ``STATUS`` and ``BLOCK_PERIOD``
-match, the throughput run prints ``FIGURE block_cycles 790``, and the
-workloads show no overflow (high-water fill 1, ``RING_MIN_SPARE`` 302).
+The twelve runs take about 5 s of simulation together (each run 0.15 to
+0.7 s), and every run passes on the RTL: every pass arrives in the predicted
+order with the right slot, pass and last-pass qualifiers, every LLR matches,
+the counters, ``STATUS`` and ``BLOCK_PERIOD`` match, the throughput run
+prints ``FIGURE block_cycles 790`` over 46 intervals, and the workloads show
+no overflow (high-water fill 1, ``RING_MIN_SPARE`` 302, ``BLOCK_PERIOD`` 801
+at +200 ppm and 799 at -200 ppm).
+
+Mutants
+-------
+
+The ``mutants`` check of ``signoff`` draws 30 mutants over all modules and 20
+in control logic. The runs catch 27 of the 30 and 18 of the 20 (26 and 14 are
+needed), with two of the first draw replaced as proved equivalent. The table
+lists the five that no run catches, with the reason.
 
 .. list-table::
    :header-rows: 1
 
-   * - Miss
-     - Runs
-     - First failure
-   * - A priori words delivered in the last cycles before the next pass of
-       their slot starts are dropped and counted in ``APR_ERRORS``, although
-       every stream ends 6 cycles before that start (about 24 words of every
-       stream)
-     - all
-     - ``qpsk``: ``APR_ERRORS`` reads 379 at the end, expected 0
-   * - LLRs of sub-block 7 (symbols 224 to 255) differ from the model in every
-       pass that uses a fitted tap of that sub-block or the soft symbols of its
-       last words, which is consistent with stale soft symbols where the words
-       were dropped
-     - all
-     - ``qpsk`` record 2 (block 1, pass 0), symbol 224: expected
-       ``00b8005f``, got ``00be005c``
+   * - Mutant
+     - Why no run catches it
+   * - clock mux of lane 3, test clock input stuck at 1
+     - The input is selected only while ``test_mode`` is 1. The functional
+       runs hold ``test_mode`` at 0, as mode ``func`` requires, and the shift
+       of the lane domains from ``clk_core`` is the job of the scan shift
+       simulation.
+   * - channel-state macro, ``clk0`` inverted
+     - Port 0 then registers each write half a cycle later and performs it
+       half a cycle earlier, with the same address and data. A change shows
+       only if port 1 reads the same word between the two times, and the pass
+       schedule never reads a word of the channel state in the cycle in which
+       it is written, whatever the inputs.
+   * - clock gate, test input (``test_mode``) stuck at 1
+     - The gate stays open, which changes power only.
+   * - register port, ``!reg_ack`` stuck at 1 in the start condition
+     - The extra start can happen only when a request is high while
+       ``reg_ack`` is still high after the request was dropped, which the
+       handshake forbids. The host tests what is allowed (new lines with the
+       request drop, the next request in the first cycle after ``reg_ack``
+       falls).
+   * - register port, start stuck at 1 for the held write data
+     - The held data then follows ``reg_wdata`` in every cycle. The core
+       takes it once, before it raises its acknowledge, and the host must
+       hold ``reg_wdata`` until ``reg_ack`` rises, so any later change comes
+       after the access.
