@@ -64,3 +64,46 @@ their 0.03 pF limit. These are left to the repair after the clock tree.
 ``make early`` (``signoff run --early`` on ``3_place.odb``) gave SIGNOFF
 PARTIAL with lock, sdc, constrained, exceptions and the tap rule passed, in
 3 min 56 s. ``make check-floorplan`` passed all 89 items.
+
+CI run from a fresh clone
+-------------------------
+
+``bash .ci/run`` was then run with ``CI=true``, no ``HOME`` and no standard
+input, in a fresh clone of commit ``11094aa``, whose RTL had changed in the
+branch units, combiner and soft mapper since ``af8b51c``. It passed in
+1,981 s (33 min), against the 20 min that CI aims at. Global placement alone
+took 17 min 59 s (2.7 GB), synthesis 5 min 8 s, detailed placement 2 min 34 s
+and the early check about 3 min 15 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``af8b51c``
+     - ``11094aa``
+   * - cells at synthesis
+     - 296,416
+     - 275,630
+   * - core (um)
+     - 3,860.78 x 2,415.36
+     - 3,817.08 x 2,388.16
+   * - placed setup WNS at ``ss_100C_1v60``
+     - -2.44 ns
+     - -0.035 ns
+   * - placed setup TNS
+     - -115.67 ns
+     - -0.03 ns
+   * - failing setup endpoints
+     - (not counted)
+     - 1
+   * - placed hold WNS
+     - 0.36 ns
+     - 0.31 ns
+
+The one failing path at ``11094aa`` is
+``u_soft_mapper/mean[0][13]$_DFFE_PP_/Q -> u_soft_mapper/square[0][33]$_DFFE_PP_/D``
+(-0.035 ns), the soft mapper's squaring stage. The combiner's paths now lead
+the passing ones, from ``u_pass_core/u_combiner/recip[3]`` to
+``estimate_i`` at +0.31 ns. The early check passed sdc, exceptions,
+constrained and the tap rule (lock was not applicable outside the
+workplace), and ``check_floorplan.py`` passed all 89 items.
