@@ -1,9 +1,22 @@
 """Pinite-TEQ reference model"""
 
 import math
+import os
 import random
+import re
 
-TAPS = 3
+
+# Take the tap count from the RTL package, so that vectors follow it
+def package_taps():
+    package = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "pinite_teq_pkg.sv")
+    with open(package) as source:
+        match = re.search(r"localparam int TAPS = (\d+);", source.read())
+    if not match:
+        raise SystemExit("pinite_teq_model: TAPS not found in " + package)
+    return int(match.group(1))
+
+
+TAPS = package_taps()
 BRANCHES = 4
 BLOCK_SYMBOLS = 256
 SUB_BLOCK_SYMBOLS = 32

@@ -3,7 +3,7 @@
 package pinite_teq_pkg;
 
   // Sizing
-  localparam int TAPS = 3;
+  localparam int TAPS = 2;
   localparam int BRANCHES = 4;
 
   // Block and ring geometry
