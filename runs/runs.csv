@@ -5,3 +5,4 @@ taps4,3b8fbbc,synthesis,,,,,,,351049
 stock3 (TAPS 3 stock synthesis),af8b51c,synthesis,,,,,,,104828
 base (TAPS 3),af8b51c,placement (3_place.odb),-2.44,-115.67,0.36,,,9325174,296416
 ci clone (TAPS 3),11094aa,placement (3_place.odb),-0.035,-0.03,0.31,,,9115802,275630
+base (TAPS 3) clock tree,af8b51c,clock tree (repair stopped),-1.450,,,,,9325174,296416
