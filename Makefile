@@ -67,6 +67,7 @@ early:
 
 signoff:
 	$(SIGNOFF) run $(CONFIG) --out build/signoff-full
+	$(MAKE) own-checks
 
 # Trial synthesis at each tap count, with the package copied and changed in the build folder
 synth-taps:
@@ -79,10 +80,13 @@ synth-taps:
 
 # Continuous integration
 ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff-ci-function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci-function
 	$(MAKE) ci-place
 	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff-ci-early
 	$(MAKE) check-floorplan
 
 clean-flow:
 	rm -rf build/flow/results build/flow/logs build/flow/reports build/flow/objects
+
+# Project checks beside signoff
+include scripts/own_checks.mk

@@ -14,4 +14,5 @@ block together with the turbo decoder, and sends extrinsic LLRs east.
    floorplan
    verification
    design_review
+   own_checks
    integration

@@ -74,7 +74,7 @@ reason = "asynchronous reset ports, each released through a two-flop reset synch
 
 # Scan, added after synthesis
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the flops at the floorplan and the chains are stitched by location after placement"
+reason = "scan flops replace the flops at the floorplan and the chains are stitched by location after placement; test_mode is 0 in the functional mode that equivalence compares"
