@@ -174,7 +174,9 @@ module xcheck_tb;
   bit  pass_open = 0;
   bit  pass_last;
   bit  pass_block;
+  bit  stream_queue [$];
 
+  // Note each pass that needs a stream, also while one is being sent
   always @(posedge clk_core) begin
     if (llr_valid === 1'b1 && llr_first === 1'b1) begin
       pass_open = 1;
@@ -183,12 +185,24 @@ module xcheck_tb;
     end else if (pass_open && llr_valid !== 1'b1) begin
       pass_open = 0;
       if (!pass_last) begin
+        stream_queue.push_back(pass_block);
+      end
+    end
+  end
+
+  // Send the noted streams in order
+  initial begin
+    forever begin
+      @(posedge clk_core);
+      if (stream_queue.size() != 0) begin
+        bit stream_block;
+        stream_block = stream_queue.pop_front();
         apr_streams++;
         for (int n = 0; n < 256; n++) begin
           #1;
           apr_valid = 1'b1;
           apr_first = n == 0;
-          apr_block = pass_block;
+          apr_block = stream_block;
           apr_data = $urandom;
           @(posedge clk_core);
         end
