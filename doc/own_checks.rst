@@ -297,17 +297,18 @@ Results on the current design
    * - Check
      - Result
    * - ``reset-xcheck``
-     - fails: the RTL does not elaborate in Icarus (``block_assembler.sv``
-       lines 319 and 323, ``A reference to a net or variable
-       (`youngest_slot') is not allowed in a constant expression``)
+     - passes at commit ``c2899ca``: 5,000 core and 3,333 register cycles
+       after release without an unknown control output (its decoder stand-in
+       now queues a stream for every pass, where it first missed passes that
+       began while a stream was being sent)
    * - ``clock-report``
      - fails: no database after clock tree synthesis yet
    * - ``gray-skew``
      - fails: no database after clock tree synthesis yet
    * - ``elastic-figures``
-     - fails: both runs end with ``BENCH FAIL``; every lane shows 0 overflows
-       and a high-water fill of 1, ``RING_MIN_SPARE`` is 302 and
-       ``RING_OVERFLOWS`` 0 in both
+     - passes at commit ``c2899ca``: no overflow on any lane at +200 and
+       -200 ppm, high-water fill 1, ``RING_MIN_SPARE`` 302, block period 801
+       and 799 cycles
    * - ``scan-shift``
      - fails: ``no scan chain found on scan_outN (constant 0)`` on all 16
        chains of the netlist written from ``3_place.odb``, whose chains are
