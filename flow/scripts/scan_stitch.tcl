@@ -1,0 +1,327 @@
+# Pinite-TEQ scan stitching
+
+# ORFS sources this file inside a procedure, so the procedures below share
+# state only through ::scan_tree.
+
+# Trace a clock net back to its tree root
+proc scan_clock_tree { net } {
+  set name [$net getName]
+  if { [info exists ::scan_tree($name)] } {
+    return $::scan_tree($name)
+  }
+  set tree ""
+  foreach bterm [$net getBTerms] {
+    if { [$bterm getIoType] == "INPUT" } {
+      set tree [expr { [$bterm getName] == "clk_core" ? "core" : [$bterm getName] }]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set inst_name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if { [regexp {^u_lane_clock_mux_(\d+)/} $inst_name -> lane] } {
+      set tree lane$lane
+      continue
+    }
+    if { [string match u_reg_clock_mux/* $inst_name] } {
+      set tree reg
+      continue
+    }
+
+    # Pass through clock gates and single-input cells
+    set inputs {}
+    if { [string match *lclkp* $master] } {
+      set inputs [list [$inst findITerm CLK]]
+    } else {
+      foreach pin [$inst getITerms] {
+        if { [$pin isInputSignal] } {
+          lappend inputs $pin
+        }
+      }
+    }
+    if { [llength $inputs] == 1 && [[lindex $inputs 0] getNet] != "NULL" } {
+      set tree [scan_clock_tree [[lindex $inputs 0] getNet]]
+    } else {
+      set tree $inst_name
+    }
+  }
+  set ::scan_tree($name) $tree
+  return $tree
+}
+
+# Order records {name x y ...} along rows of the given height
+proc scan_serpentine { records upward } {
+  set count [llength $records]
+  if { $count < 2 } {
+    return $records
+  }
+  set low [lindex [lsort -real -index 2 $records] 0 2]
+  set high [lindex [lsort -real -index 2 $records] end 2]
+  set band [expr { max(10.0, 4.0 * ($high - $low) / $count) }]
+  set keyed {}
+  foreach record $records {
+    set row [expr { int(floor(([lindex $record 2] - $low) / $band)) }]
+    if { !$upward } {
+      set row [expr { -$row }]
+    }
+    set across [expr { $row % 2 ? -[lindex $record 1] : [lindex $record 1] }]
+    lappend keyed [list $row $across $record]
+  }
+  set keyed [lsort -real -index 1 $keyed]
+  set keyed [lsort -integer -index 0 $keyed]
+  return [lmap item $keyed { lindex $item 2 }]
+}
+
+set scan_started [clock seconds]
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+set chain_count $::env(PINITE_SCAN_CHAINS)
+array unset ::scan_tree
+
+# Check the scan ports
+set enable_port [$block findBTerm scan_en]
+if { $enable_port == "NULL" } {
+  error "scan: the design has no scan_en port"
+}
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  foreach port [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
+    if { [$block findBTerm $port] == "NULL" } {
+      error "scan: the design has no port $port"
+    }
+  }
+}
+set enable_net [$enable_port getNet]
+if { $enable_net == "NULL" } {
+  set enable_net [odb::dbNet_create $block scan_en]
+  $enable_port connect $enable_net
+}
+
+# Collect the flops and their clock trees
+set flops {}
+set plain {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if { [regexp {^sky130_fd_sc_hd__s(e)?df} $master_name] } {
+    set clock_pin [$inst findITerm CLK]
+    if { $clock_pin == "NULL" || [$clock_pin getNet] == "NULL" } {
+      error "scan: [$inst getName] ($master_name) has no rising-edge clock"
+    }
+    set box [$inst getBBox]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2.0 / $micron }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2.0 / $micron }]
+    set tree [scan_clock_tree [$clock_pin getNet]]
+    set first [regexp {(^|/)first_stage(\\?\[\d+\\?\])?\$} [$inst getName]]
+    lappend flops [list $inst $x $y $tree $first]
+  } elseif { [$master isSequential] && ![$master isBlock] && ![string match *lclkp* $master_name] } {
+    lappend plain [$inst getName]
+  }
+}
+puts "scan: [llength $flops] scan flops, [llength $plain] other sequential cells"
+foreach name [lrange $plain 0 19] {
+  puts "scan: not a scan flop: $name"
+}
+
+# Count each tree and find its centroid
+set tree_count [dict create]
+foreach record $flops {
+  lassign $record inst x y tree
+  if { ![dict exists $tree_count $tree] } {
+    dict set tree_x $tree 0.0
+    dict set tree_y $tree 0.0
+  }
+  dict incr tree_count $tree
+  dict set tree_x $tree [expr { [dict get $tree_x $tree] + $x }]
+  dict set tree_y $tree [expr { [dict get $tree_y $tree] + $y }]
+}
+dict for {tree count} $tree_count {
+  puts [format "scan: tree %-8s %6d flops" $tree $count]
+}
+
+# Order each small tree's flops as one compact block
+set units {}
+set members [dict create]
+foreach record $flops {
+  lassign $record inst x y tree
+  if { $tree == "core" } {
+    lappend units [list $record $x $y]
+  } else {
+    dict lappend members $tree [list $record $x $y]
+  }
+}
+dict for {tree records} $members {
+  set ordered [lmap item [scan_serpentine [lmap r $records { list $r [lindex $r 1] [lindex $r 2] }] 1] { lindex $item 0 }]
+  set center_x [expr { [dict get $tree_x $tree] / [dict get $tree_count $tree] }]
+  set center_y [expr { [dict get $tree_y $tree] / [dict get $tree_count $tree] }]
+  foreach item $ordered {
+    lappend units [list [lindex $item 0] $center_x $center_y]
+  }
+}
+
+# Cut west to east into stripes of equal flop count
+set units [lsort -real -index 1 $units]
+set total [llength $units]
+set base [expr { $total / $chain_count }]
+set extra [expr { $total % $chain_count }]
+set chains {}
+set start 0
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  set length [expr { $base + ($chain < $extra ? 1 : 0) }]
+  set stripe [lrange $units $start [expr { $start + $length - 1 }]]
+  incr start $length
+
+  # Run up the west half and down the east half, keeping each small tree together
+  set half [expr { ($length + 1) / 2 }]
+  set tree [lindex $stripe $half 0 3]
+  if { $tree != "core" && [lindex $stripe [expr { $half - 1 }] 0 3] == $tree } {
+    set low $half
+    while { $low > 0 && [lindex $stripe [expr { $low - 1 }] 0 3] == $tree } {
+      incr low -1
+    }
+    set high $half
+    while { $high < $length && [lindex $stripe $high 0 3] == $tree } {
+      incr high
+    }
+    set half [expr { $half - $low <= $high - $half ? $low : $high }]
+  }
+  set order {}
+  foreach leg [list [lrange $stripe 0 [expr { $half - 1 }]] [lrange $stripe $half end]] upward {1 0} {
+    set groups {}
+    set previous ""
+    foreach unit $leg {
+      lassign $unit record ux uy
+      set tree [lindex $record 3]
+      if { $tree != "core" && $tree == $previous } {
+        lset groups end 3 [concat [lindex $groups end 3] [list $record]]
+      } else {
+        lappend groups [list group $ux $uy [list $record]]
+      }
+      set previous $tree
+    }
+    foreach group [scan_serpentine $groups $upward] {
+      lappend order {*}[lindex $group 3]
+    }
+  }
+
+  # Move a synchronizer's first stage off the end of the chain
+  set last [expr { [llength $order] - 1 }]
+  if { [lindex $order $last 4] } {
+    for { set index [expr { $last - 1 }] } { $index >= 0 } { incr index -1 } {
+      if { ![lindex $order $index 4] } {
+        break
+      }
+    }
+    if { $index < 0 } {
+      error "scan: chain $chain holds only synchronizer first stages"
+    }
+    set moved [lindex $order $index]
+    set order [concat [lreplace $order $index $index] [list $moved]]
+    puts "scan: chain $chain ends on [[lindex $moved 0] getName] instead of a first stage"
+  }
+  lappend chains $order
+}
+
+# Stitch the chains
+set lockup_master [[ord::get_db] findMaster sky130_fd_sc_hd__dlxtn_1]
+set report_lines {}
+set lockup_total 0
+set chain 0
+foreach order $chains {
+  set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set previous ""
+  set lockups {}
+  set index 0
+  foreach record $order {
+    lassign $record inst x y tree
+
+    # Hold the data in a lockup latch where the chain changes tree
+    if { $previous != "" && [lindex $previous 3] != $tree } {
+      set launch [lindex $previous 0]
+      set latch_name "scan_lockup_${chain}_[llength $lockups]"
+      set latch [odb::dbInst_create $block $lockup_master $latch_name]
+      set latch_net [odb::dbNet_create $block "${latch_name}_q"]
+      [$latch findITerm D] connect $previous_net
+      [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
+      [$latch findITerm Q] connect $latch_net
+      $latch setOrient [$launch getOrient]
+      $latch setLocation [[$launch getBBox] xMax] [[$launch getBBox] yMin]
+      $latch setPlacementStatus PLACED
+      lappend lockups "$latch_name [lindex $previous 3]>$tree"
+      set previous_net $latch_net
+    }
+
+    # Connect scan data and enable
+    foreach {pin net} [list SCD $previous_net SCE $enable_net] {
+      set iterm [$inst findITerm $pin]
+      if { [$iterm getNet] != "NULL" } {
+        $iterm disconnect
+      }
+      $iterm connect $net
+    }
+    set output [$inst findITerm Q]
+    set previous_net [$output getNet]
+    if { $previous_net == "NULL" } {
+      set previous_net [odb::dbNet_create $block "scan_chain_${chain}_$index"]
+      $output connect $previous_net
+    }
+    set previous $record
+    incr index
+  }
+
+  # Replace the tie on scan_out with the last flop
+  set out_port [$block findBTerm "scan_out\[$chain\]"]
+  set old_net [$out_port getNet]
+  $out_port disconnect
+  if { $old_net != "NULL" } {
+    foreach iterm [$old_net getITerms] {
+      set driver [$iterm getInst]
+      if { [string match sky130_fd_sc_hd__conb* [[$driver getMaster] getName]] } {
+        set others 0
+        foreach pin [$driver getITerms] {
+          if { [$pin getNet] != "NULL" && [$pin getNet] != $old_net && [$pin isOutputSignal] } {
+            incr others
+          }
+        }
+        if { $others == 0 } {
+          odb::dbInst_destroy $driver
+        }
+      }
+    }
+    if { [llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0 } {
+      odb::dbNet_destroy $old_net
+    }
+  }
+  $out_port connect $previous_net
+
+  incr lockup_total [llength $lockups]
+  lappend report_lines [list $chain [llength $order] [llength $lockups] \
+    [[lindex $order 0 0] getName] [[lindex $order end 0] getName] $lockups]
+  incr chain
+}
+
+# Write the chain report and the lengths for the shift simulation
+set report [open $::env(RESULTS_DIR)/scan_chains.rpt w]
+set lengths [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $report "# chain length lockups first_flop last_flop"
+puts $lengths "# chain length"
+foreach line $report_lines {
+  lassign $line chain length count first last lockups
+  puts $report "$chain $length $count $first $last"
+  foreach lockup $lockups {
+    puts $report "  lockup $lockup"
+  }
+  puts $lengths "$chain $length"
+  puts [format "scan: chain %2d %5d flops %2d lockups" $chain $length $count]
+}
+close $report
+close $lengths
+puts "scan: [llength $flops] flops on $chain_count chains, $lockup_total lockup latches,\
+  [llength $plain] flops left out"
+
+# Legalize and power the new cells
+detailed_placement
+global_connect
+puts "scan: stitched in [expr { [clock seconds] - $scan_started }] s"
