@@ -52,27 +52,25 @@ proc scan_clock_tree { net } {
   return $tree
 }
 
-# Order records {name x y ...} along rows of the given height
-proc scan_serpentine { records upward } {
-  set count [llength $records]
-  if { $count < 2 } {
-    return $records
-  }
-  set low [lindex [lsort -real -index 2 $records] 0 2]
-  set high [lindex [lsort -real -index 2 $records] end 2]
-  set band [expr { max(10.0, 4.0 * ($high - $low) / $count) }]
-  set keyed {}
-  foreach record $records {
-    set row [expr { int(floor(([lindex $record 2] - $low) / $band)) }]
-    if { !$upward } {
-      set row [expr { -$row }]
+# Find a point's index on a Hilbert curve stretched over the core
+proc scan_hilbert { x y left bottom width height } {
+  set side 1024
+  set column [expr { min($side - 1, max(0, int(($x - $left) / $width * $side))) }]
+  set row [expr { min($side - 1, max(0, int(($y - $bottom) / $height * $side))) }]
+  set index 0
+  for { set step [expr { $side / 2 }] } { $step > 0 } { set step [expr { $step / 2 }] } {
+    set right [expr { ($column & $step) > 0 }]
+    set up [expr { ($row & $step) > 0 }]
+    incr index [expr { $step * $step * ((3 * $right) ^ $up) }]
+    if { !$up } {
+      if { $right } {
+        set column [expr { $side - 1 - $column }]
+        set row [expr { $side - 1 - $row }]
+      }
+      lassign [list $row $column] column row
     }
-    set across [expr { $row % 2 ? -[lindex $record 1] : [lindex $record 1] }]
-    lappend keyed [list $row $across $record]
   }
-  set keyed [lsort -real -index 1 $keyed]
-  set keyed [lsort -integer -index 0 $keyed]
-  return [lmap item $keyed { lindex $item 2 }]
+  return $index
 }
 
 set scan_started [clock seconds]
@@ -141,70 +139,40 @@ dict for {tree count} $tree_count {
   puts [format "scan: tree %-8s %6d flops" $tree $count]
 }
 
-# Order each small tree's flops as one compact block
-set units {}
-set members [dict create]
+# Order the flops along a Hilbert curve over the core, keeping each small tree together
+set core [$block getCoreArea]
+set left [expr { [$core xMin] / double($micron) }]
+set bottom [expr { [$core yMin] / double($micron) }]
+set width [expr { [$core dx] / double($micron) }]
+set height [expr { [$core dy] / double($micron) }]
+set keyed {}
 foreach record $flops {
   lassign $record inst x y tree
+  set own [scan_hilbert $x $y $left $bottom $width $height]
   if { $tree == "core" } {
-    lappend units [list $record $x $y]
+    set place $own
   } else {
-    dict lappend members $tree [list $record $x $y]
+    set center_x [expr { [dict get $tree_x $tree] / [dict get $tree_count $tree] }]
+    set center_y [expr { [dict get $tree_y $tree] / [dict get $tree_count $tree] }]
+    set place [scan_hilbert $center_x $center_y $left $bottom $width $height]
   }
+  lappend keyed [list $place $tree $own $record]
 }
-dict for {tree records} $members {
-  set ordered [lmap item [scan_serpentine [lmap r $records { list $r [lindex $r 1] [lindex $r 2] }] 1] { lindex $item 0 }]
-  set center_x [expr { [dict get $tree_x $tree] / [dict get $tree_count $tree] }]
-  set center_y [expr { [dict get $tree_y $tree] / [dict get $tree_count $tree] }]
-  foreach item $ordered {
-    lappend units [list [lindex $item 0] $center_x $center_y]
-  }
-}
+set keyed [lsort -integer -index 2 $keyed]
+set keyed [lsort -index 1 $keyed]
+set keyed [lsort -integer -index 0 $keyed]
+set order_all [lmap item $keyed { lindex $item 3 }]
 
-# Cut west to east into stripes of equal flop count
-set units [lsort -real -index 1 $units]
-set total [llength $units]
+# Cut the curve into chains of equal length
+set total [llength $order_all]
 set base [expr { $total / $chain_count }]
 set extra [expr { $total % $chain_count }]
 set chains {}
 set start 0
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set length [expr { $base + ($chain < $extra ? 1 : 0) }]
-  set stripe [lrange $units $start [expr { $start + $length - 1 }]]
+  set order [lrange $order_all $start [expr { $start + $length - 1 }]]
   incr start $length
-
-  # Run up the west half and down the east half, keeping each small tree together
-  set half [expr { ($length + 1) / 2 }]
-  set tree [lindex $stripe $half 0 3]
-  if { $tree != "core" && [lindex $stripe [expr { $half - 1 }] 0 3] == $tree } {
-    set low $half
-    while { $low > 0 && [lindex $stripe [expr { $low - 1 }] 0 3] == $tree } {
-      incr low -1
-    }
-    set high $half
-    while { $high < $length && [lindex $stripe $high 0 3] == $tree } {
-      incr high
-    }
-    set half [expr { $half - $low <= $high - $half ? $low : $high }]
-  }
-  set order {}
-  foreach leg [list [lrange $stripe 0 [expr { $half - 1 }]] [lrange $stripe $half end]] upward {1 0} {
-    set groups {}
-    set previous ""
-    foreach unit $leg {
-      lassign $unit record ux uy
-      set tree [lindex $record 3]
-      if { $tree != "core" && $tree == $previous } {
-        lset groups end 3 [concat [lindex $groups end 3] [list $record]]
-      } else {
-        lappend groups [list group $ux $uy [list $record]]
-      }
-      set previous $tree
-    }
-    foreach group [scan_serpentine $groups $upward] {
-      lappend order {*}[lindex $group 3]
-    }
-  }
 
   # Move a synchronizer's first stage off the end of the chain
   set last [expr { [llength $order] - 1 }]
