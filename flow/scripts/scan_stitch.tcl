@@ -97,6 +97,15 @@ if { $enable_net == "NULL" } {
   $enable_port connect $enable_net
 }
 
+# Drive scan_en from the port buffer where placement added one
+set enable_pins [$enable_net getITerms]
+if { [llength $enable_pins] == 1 } {
+  set enable_buffer [[lindex $enable_pins 0] getInst]
+  if { [string match *buf* [[$enable_buffer getMaster] getName]] } {
+    set enable_net [[$enable_buffer findITerm X] getNet]
+  }
+}
+
 # Collect the flops and their clock trees
 set flops {}
 set plain {}
@@ -239,28 +248,39 @@ foreach order $chains {
     incr index
   }
 
-  # Replace the tie on scan_out with the last flop
+  # Take the tie cell and any port buffer off scan_out
   set out_port [$block findBTerm "scan_out\[$chain\]"]
-  set old_net [$out_port getNet]
+  set net [$out_port getNet]
   $out_port disconnect
-  if { $old_net != "NULL" } {
-    foreach iterm [$old_net getITerms] {
-      set driver [$iterm getInst]
-      if { [string match sky130_fd_sc_hd__conb* [[$driver getMaster] getName]] } {
-        set others 0
-        foreach pin [$driver getITerms] {
-          if { [$pin getNet] != "NULL" && [$pin getNet] != $old_net && [$pin isOutputSignal] } {
-            incr others
-          }
-        }
-        if { $others == 0 } {
-          odb::dbInst_destroy $driver
+  while { $net != "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] <= 1 } {
+    set pin [lindex [$net getITerms] 0]
+    if { $pin == "" } {
+      odb::dbNet_destroy $net
+      break
+    }
+    if { ![$pin isOutputSignal] } {
+      break
+    }
+    set driver [$pin getInst]
+    set driver_master [[$driver getMaster] getName]
+    set input "NULL"
+    set used 0
+    if { [string match sky130_fd_sc_hd__conb* $driver_master] } {
+      foreach other [$driver getITerms] {
+        if { [$other isOutputSignal] && [$other getNet] != "NULL" && [$other getNet] != $net } {
+          set used 1
         }
       }
+    } elseif { [string match sky130_fd_sc_hd__*buf* $driver_master] } {
+      set input [[$driver findITerm A] getNet]
+    } else {
+      error "scan: scan_out\[$chain\] is driven by [$driver getName] ($driver_master)"
     }
-    if { [llength [$old_net getITerms]] == 0 && [llength [$old_net getBTerms]] == 0 } {
-      odb::dbNet_destroy $old_net
+    odb::dbNet_destroy $net
+    if { !$used } {
+      odb::dbInst_destroy $driver
     }
+    set net $input
   }
   $out_port connect $previous_net
 
