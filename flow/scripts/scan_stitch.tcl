@@ -73,6 +73,48 @@ proc scan_hilbert { x y left bottom width height } {
   return $index
 }
 
+# Price a scan step, counting a change of clock tree as 1 mm of wire
+proc scan_step { xs ys trees from to } {
+  expr { abs([lindex $xs $from] - [lindex $xs $to]) + abs([lindex $ys $from] - [lindex $ys $to])
+    + ([lindex $trees $from] eq [lindex $trees $to] ? 0.0 : 1000.0) }
+}
+
+# Shorten a chain by reversing segments of up to window flops that cross
+proc scan_untangle { order window } {
+  set count [llength $order]
+  set xs [lmap record $order { lindex $record 1 }]
+  set ys [lmap record $order { lindex $record 2 }]
+  set trees [lmap record $order { lindex $record 3 }]
+  for { set pass 0 } { $pass < 4 } { incr pass } {
+    set improved 0
+    for { set i 0 } { $i < $count - 2 } { incr i } {
+      set next [expr { $i + 1 }]
+      set step [scan_step $xs $ys $trees $i $next]
+      set last [expr { min($count - 1, $i + $window) }]
+      for { set j [expr { $i + 2 }] } { $j <= $last } { incr j } {
+        if { $j == $count - 1 } {
+          set old $step
+          set new [scan_step $xs $ys $trees $i $j]
+        } else {
+          set old [expr { $step + [scan_step $xs $ys $trees $j [expr { $j + 1 }]] }]
+          set new [expr { [scan_step $xs $ys $trees $i $j] + [scan_step $xs $ys $trees $next [expr { $j + 1 }]] }]
+        }
+        if { $new < $old - 0.01 } {
+          foreach list {order xs ys trees} {
+            set $list [lreplace [set $list] $next $j {*}[lreverse [lrange [set $list] $next $j]]]
+          }
+          set step [scan_step $xs $ys $trees $i $next]
+          set improved 1
+        }
+      }
+    }
+    if { !$improved } {
+      break
+    }
+  }
+  return $order
+}
+
 set scan_started [clock seconds]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -180,7 +222,7 @@ set chains {}
 set start 0
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set length [expr { $base + ($chain < $extra ? 1 : 0) }]
-  set order [lrange $order_all $start [expr { $start + $length - 1 }]]
+  set order [scan_untangle [lrange $order_all $start [expr { $start + $length - 1 }]] 60]
   incr start $length
 
   # Move a synchronizer's first stage off the end of the chain
