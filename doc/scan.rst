@@ -66,6 +66,13 @@ The sorted list is cut into 16 chains. With ``N`` scan flops, the first
 ``floor(N / 16)``, so the lengths differ by at most one flop. Chain 0 starts
 at the beginning of the curve.
 
+The curve leaves some long steps where it crosses itself or a sparse region,
+so each chain is then shortened by reversing any segment of up to 60 flops
+whose ends cross (a windowed 2-opt, at most four passes). A change of clock
+tree is priced as 1 mm of wire in this step, so it never adds a lockup. On the
+``TAPS`` = 2 placement it cut the flop-to-flop wiring from 170 mm to 134 mm. A
+window of 200 flops gave 132 mm in twice the time.
+
 A chain must not end on the first stage of a synchronizer, which is a flop
 named ``first_stage`` in a ``sync_2ff``, ``reset_sync`` or
 ``reset_level_sync`` instance. If a chain would end on one, the nearest earlier
@@ -154,14 +161,20 @@ from the checkout as follows:
 It was seen to fail on a copy of the stitched database with one lockup
 bypassed and one ``SCE`` left open
 (``chain 0 passes from u_lane_clock_mux_3/u_mux to clk_core without a lockup``
-and ``SCE of ... is not driven from scan_en``).
+and ``SCE of ... is not driven from scan_en``), and on a copy whose last flop
+of chain 5 was renamed to a first stage
+(``chain 5 ends on a synchronizer first stage``). With that flop renamed
+before stitching, the hook moved it off the end of the chain and the trace
+passed.
 
 Results
 -------
 
-These figures come from the global placement of the ``TAPS`` = 2 netlist
-(``3_3_place_gp.odb``), stitched in a separate OpenROAD session and then
-legalized.
+These figures come from the ``TAPS`` = 2 netlist. The hook ran inside the
+flow's global placement step (``make do-3_3_place_gp`` with
+``POST_GLOBAL_PLACE_TCL`` set), followed by the flow's resize and detailed
+placement steps, and in a separate OpenROAD session on a copy of the same
+global placement.
 
 .. list-table::
    :header-rows: 1
@@ -175,13 +188,24 @@ legalized.
    * - lockup latches
      - 9
    * - hook run time
-     - 3 s, legalization included
+     - 10 to 13 s, legalization included
    * - flop-to-flop scan wiring (Manhattan)
-     - 170 mm, 20.9 um a step on average
+     - 134 mm, 16.5 um a step on average, longest step 1.23 mm
    * - ``check_placement`` after a further ``detailed_placement``
      - passed
-   * - ``scripts/scan_shift.sh`` on the written netlist
+   * - HPWL after the flow's detailed placement
+     - 3.681 m, against 3.444 m for the same netlist without chains
+   * - buffers added by ``repair_design``
+     - 1,293, against 492 without chains
+   * - ``scripts/scan_chains.tcl`` on ``3_5_place_dp.odb``
+     - passed, lengths equal to ``scan_chains.txt``
+   * - ``scripts/scan_shift.sh`` on the netlists after stitching and after
+       ``3_5_place_dp``
      - ``SCAN PASS``, every length equal to ``scan_chains.txt``
+
+The simulation has no clock-tree delay, so it shows the connections and the
+lengths but does not exercise the lockup latches' timing. That is left to the
+``shift`` mode timing at sign-off.
 
 The wires from the ports at the south edge to the chains in the north of the
 core are long (up to 3.4 mm). They are left to the flow's repair, since the
