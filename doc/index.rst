@@ -13,6 +13,7 @@ block together with the turbo decoder, and sends extrinsic LLRs east.
    interface
    floorplan
    verification
+   scan
    design_review
    own_checks
    integration

@@ -65,6 +65,7 @@ export MAX_ROUTING_LAYER = met5
 # Scan
 export PINITE_SCAN_CHAINS = 16
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # Placement
 export PLACE_DENSITY = 0.50

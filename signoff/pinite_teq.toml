@@ -78,3 +78,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops at the floorplan and the chains are stitched by location after placement; test_mode is 0 in the functional mode that equivalence compares"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes between clock trees, inserted after placement"
