@@ -1,0 +1,75 @@
+Synthesis settings at TAPS = 2
+==============================
+
+These runs chose the synthesis settings for the flow. Every one synthesized
+the RTL of commit ``957122e`` with ``TAPS`` = 2 set in a copy of the package
+(the committed package has held 2 since ``d7f9ae1``), through the project's
+``flow/config.mk`` with only the synthesis variables overridden on the
+command line, and placed it with the committed floorplan and placement hooks
+at 4 threads. Placed timing is ``make report-place`` at ``ss_100C_1v60`` with
+placement parasitics and ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Synthesis settings
+     - Cells
+     - Buffers and ties
+     - Cell area with macros (um2)
+     - Placed WNS (ns)
+     - Placed TNS (ns)
+   * - ``lead_t2b``
+     - ABC speed script, the platform's adder map
+     - 75,375
+     - 3,740
+     - 3,578,708
+     - -10.03
+     - -7,484.6
+   * - ``lead_t2n``
+     - ABC speed script, empty adder map
+     - 119,938
+     - 6,281
+     - 3,708,359
+     - -3.79
+     - -1,426.7
+   * - ``lead_t2w``
+     - ABC speed script, wrapped operators (Booth and Han-Carlson)
+     - 124,087
+     -
+     - 3,737,524
+     - global placement crashed
+     -
+   * - ``base``
+     - the committed settings: ``-noabc``, ``ABC_AREA = 1``, empty adder map
+     - 212,256
+     - 4,721
+     - 3,872,941
+     - see ``runs/runs.csv``
+     -
+
+With the platform's adder map every adder is a ripple chain of
+``sky130_fd_sc_hd__fa_1`` cells at about 1.1 ns each, and ABC can't
+restructure them. The worst path of ``lead_t2b`` runs from
+``u_branch_2/current_tap_sum[5]`` through 14 full adders of the interference
+multiplier to ``u_sic_equalizer/product_common[28]`` and arrives at
+22.48 ns against 12.45 ns required::
+
+    u_pass_core/u_branch_2/u_sic_equalizer/product_common[28]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)   12.45   22.48  -10.03 (VIOLATED)
+
+Without the adder map ABC restructures the adders, but the weighting
+multipliers of the SIC equalizer still arrive at about 16 ns::
+
+    u_pass_core/u_branch_1/u_sic_equalizer/weight_qq[31]$_DFF_P_/D (sky130_fd_sc_hd__sdfxtp_1)   12.43   16.22   -3.79 (VIOLATED)
+
+The wrapped operators need ``OPENROAD_HIERARCHICAL = 1``, and OpenROAD then
+stopped with signal 11 in global placement after 6 minutes.
+
+The committed settings map the multipliers with Yosys's own Booth and
+prefix-adder structures. At TAPS = 3 they placed at -0.035 ns (``ci clone`` in
+``runs/runs.csv``), inside the 5% target, but they give 2.8 times the cells
+of ``lead_t2b`` and 1.8 times those of ``lead_t2n``. The flow keeps them,
+because they are the only settings that meet the placed timing target, and
+the size check stays open (``signoff/pending``). A smaller netlist needs
+either a multiplier structure that ABC maps for speed, or RTL that splits the
+16 x 16 weighting products over two stages within the 8-cycle pass latency.
