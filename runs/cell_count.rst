@@ -88,3 +88,38 @@ times the cells and 37% more area. The stock netlist lies within the ceiling,
 and the flow's does not. Which settings the design keeps is decided on the
 placed timing of both, which has been measured only for the flow's settings
 (``runs/runs.csv``).
+
+Choice of TAPS
+--------------
+
+The same three tap counts were synthesized again at commit ``957122e`` with
+the stock settings (ABC speed script and the kit's adder map, runs
+``lead_t2b``, ``lead_t3`` and ``lead_t4``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - TAPS
+     - Cells
+     - Buffers and ties
+     - Cell area with macros (um2)
+   * - 2
+     - 75,375
+     - 3,740
+     - 3,578,708
+   * - 3
+     - 96,747
+     - 4,781
+     - 3,808,600
+   * - 4
+     - 118,009
+     - 5,739
+     - 4,039,377
+
+With either setting ``TAPS`` = 2 comes nearest the planned 38,000 cells, so
+the package sets ``TAPS`` = 2 from commit ``d7f9ae1``. With the flow's
+settings that netlist has 212,256 cells (run ``base`` at ``d7f9ae1``). The
+plan's estimate rests on about 310 cells for each real multiplier. A
+registered 16 x 12 multiplier alone takes 756 cells on this kit with Yosys's
+Booth mapping and ABC, and 1,036 without Booth, so the estimate is about half
+of what the plan's multiplier count needs at any setting.
