@@ -120,6 +120,7 @@ With either setting ``TAPS`` = 2 comes nearest the planned 38,000 cells, so
 the package sets ``TAPS`` = 2 from commit ``d7f9ae1``. With the flow's
 settings that netlist has 212,256 cells (run ``base`` at ``d7f9ae1``). The
 plan's estimate rests on about 310 cells for each real multiplier. A
-registered 16 x 12 multiplier alone takes 756 cells on this kit with Yosys's
-Booth mapping and ABC, and 1,036 without Booth, so the estimate is about half
+registered 16 x 12 multiplier alone took 756 cells on this kit with Yosys's
+Booth mapping and ABC, and 1,036 without Booth, in a one-off Yosys run at the
+typical corner whose script is not kept. The estimate is therefore about half
 of what the plan's multiplier count needs at any setting.
