@@ -66,7 +66,8 @@ or run that covers it. Runs are named as the testbench names them
      - While ``test_mode`` is 1 each reset synchronizer passes its port
        straight through, the tester holds the reset ports high, and the shift
        SDC sets case analysis on ``test_mode``.
-     - scan shift simulation of a 0011 pattern through every chain (planned)
+     - scan shift simulation of a 0011 pattern through every chain
+       (``make scan-shift``)
    * - DR-7
      - One lane loses lock. No block ever completes, a branch-enable write
        waits for a boundary that never comes, and a stale block later leaves
@@ -93,7 +94,7 @@ or run that covers it. Runs are named as the testbench names them
        is judged by the count at the first synthesis for ``TAPS`` = 2, 3 and
        4, recorded in ``runs/cell_count.rst``.
      - trial synthesis (``make synth-taps``), recorded in
-       ``runs/cell_count.rst`` (planned)
+       ``runs/cell_count.rst``
    * - DR-10
      - With the core tree at 2.5 ns and the decoder's at 3.5 ns, ``llr_data``
        changes 3.26 ns after the common edge, about 0.3 ns inside the
@@ -102,7 +103,8 @@ or run that covers it. Runs are named as the testbench names them
      - serious
      - The ``clk_core`` insertion is built to 3.2 to 3.5 ns at the slow
        corner, padded at the root if needed, with at most 0.6 ns of skew.
-     - clock-tree script at both corners (planned)
+     - clock-tree report at both corners (``make clock-report``), not yet
+       run on a database with a clock tree
    * - DR-11
      - A block in which every lane is zero gives zero energy, and the zero
        taps that it stores keep every later block at zero.

@@ -168,8 +168,17 @@ Register handshake
 You start an access by setting ``reg_write``, ``reg_addr`` and ``reg_wdata``
 and raising ``reg_req``. Hold them until ``reg_ack`` rises, then lower
 ``reg_req``. ``reg_ack`` falls after ``reg_req`` has fallen, and a new request
-can then start. ``reg_rdata`` is valid while ``reg_ack`` is high, and is zero
-after a write. The core performs each access exactly once, in one core cycle.
+can then start. ``reg_rdata`` is valid while ``reg_ack`` is high, is zero
+after a write, and returns to zero when ``reg_ack`` falls. The core performs
+each access exactly once, in one core cycle.
+
+The request and the acknowledge each cross in a two-flop synchronizer.
+``reg_ack`` falls only after the core has dropped its own acknowledge, and a
+new request starts only while the synchronized core acknowledge is low. In
+normal operation this holds whenever ``reg_ack`` is low, so it matters only
+after a register reset alone, when the core can still be acknowledging the
+access that the reset cut. A request raised then waits until that
+acknowledge has dropped.
 
 While ``core_rst_n`` is low no request is acknowledged. A request that is
 still high when the core reset ends is performed after it. While
@@ -178,11 +187,15 @@ still high when the core reset ends is performed after it. While
 Registers
 ---------
 
-Addresses are register numbers. Unmapped addresses read as zero and ignore
-writes. Configuration is copied into a block slot when that block's first
-pass starts, so a write during a pass affects the next block to start. The
-branch mask is the exception, because a block takes it when the block opens
-(see the block assembler in ``doc/specification.rst``).
+Addresses are register numbers. Unmapped addresses, and ``INIT_TAP_k`` for
+``k`` of ``TAPS`` or more (0x0A to 0x0F at ``TAPS`` = 2), read as zero and
+ignore writes. Bits outside the fields read as zero. Configuration is copied
+into a block slot on the edge that decides the block's first pass, 34 cycles
+before it starts, so a write that the core stores on that edge or later
+affects only the next block. The branch mask is the exception, because a
+block takes it on the edge that opens the block (see the block assembler in
+``doc/specification.rst``), and a write stored on that edge or later reaches
+only the next block.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +251,8 @@ branch mask is the exception, because a block takes it when the block opens
      - RO
      - 0
      - ``[3:0]`` branch has a previous marker, ``[5:4]`` slot holds a block,
-       ``[6]`` a block is ready, ``[7]`` a deskew window is open
+       ``[6]`` a block is ready, ``[7]`` a deskew window is open (from the
+       opening marker to symbol 32 of the first branch)
    * - 0x20
      - ``BLOCKS_DONE``
      - RW
@@ -258,7 +272,7 @@ branch mask is the exception, because a block takes it when the block opens
      - ``FRAMING_ERRORS``
      - RW
      - 0
-     - 16 bits
+     - markers with a wrong spacing, up to four a cycle, 16 bits
    * - 0x24
      - ``RING_OVERFLOWS``
      - RW
@@ -278,12 +292,14 @@ branch mask is the exception, because a block takes it when the block opens
      - ``WAIT_CYCLES``
      - RW
      - 0
-     - cycles in which a free turn slot waited, 32 bits
+     - cycles in which a pass could start and none was chosen, also with
+       both slots free, 32 bits
    * - 0x28
      - ``BLOCK_PERIOD``
      - RO
      - 0
-     - cycles between the last two first-pass starts, 16 bits
+     - cycles between the last two first-pass starts, 0 until the second
+       first pass after the core reset, at most 65,535 (saturating), 16 bits
    * - 0x29
      - ``RING_MIN_SPARE``
      - RW
@@ -299,4 +315,6 @@ branch mask is the exception, because a block takes it when the block opens
 A write to a counter (0x20 to 0x27, 0x29, 0x30 to 0x33) clears it, to 1024 for
 ``RING_MIN_SPARE``, whatever the data. A read returns the value before any
 change in the cycle of the access. An event in the cycle of a clearing write
-is lost.
+is lost. The counters from ``BLOCKS_DONE`` to ``WAIT_CYCLES`` wrap, and the
+overflow count of ``LANE_N`` stays at 255. Both fields of ``LANE_N`` are cleared by the core reset and by
+a write, and a lane reset leaves them as they are.

@@ -9,6 +9,11 @@ every 256-symbol block in step with the turbo decoder on the east edge, and
 sends extrinsic LLRs east. It is one flat level, top module ``pinite_teq``, on
 sky130hd at 75 MHz.
 
+Each branch fits ``TAPS`` complex channel taps. ``TAPS`` may be 2 to 4 and is
+set to 2 in ``rtl/pinite_teq_pkg.sv``, because that count came nearest the
+planned size at the first synthesis (``runs/cell_count.rst``). Throughput
+does not depend on it.
+
 This document defines the behaviour exactly enough for the reference model,
 the RTL and the testbench to be written from it independently. The ports and
 registers are listed in ``doc/interface.rst``.
@@ -157,7 +162,7 @@ The channel-state address has 1 + 2 + 3 + 2 bits, and at ``TAPS`` = 4 the map
 uses 2 x 4 x 8 x 4 = 256 words, which is the whole macro. A separate phase
 word for each sub-block would need 320 words and a tap field of three bits, so
 the estimator stores the taps already rotated by the sub-block phase. At
-``TAPS`` = 3 the map uses 192 words.
+``TAPS`` = 2 the map uses 128 words.
 
 The kit provides these macros with a typical Liberty view only
 (``TT_1p8V_25C``). Timing at ``ss_100C_1v60`` and ``ff_n40C_1v95`` uses that
@@ -235,8 +240,8 @@ the block's branch mask, in the order ``n = 0 .. 255``. The symbols lie at
 ring addresses ``start_b + n`` (modulo 1,024), where ``start_b`` is the
 branch's marker address. The soft symbols ``s[n]`` and variances ``v[n]`` are
 those that the soft mapper wrote for the block's slot after the previous pass.
-In a block's first pass every ``s[n]`` and ``v[n]`` is read as zero. Every
-``s[n]`` with ``n < 0`` is zero.
+In a block's first pass the soft-symbol macro is not read, and every ``s[n]``
+and ``v[n]`` is taken as zero. Every ``s[n]`` with ``n < 0`` is zero.
 
 The taps ``h_b[j][k]`` used for sub-block ``j = n >> 5`` are defined under
 `Channel state`_.
@@ -309,7 +314,8 @@ soft symbols contains it.
 
 In a block's first pass the soft symbols are zero, so nothing is fitted. The
 estimator stores, for every sub-block, exactly the taps that the equalizer used
-in that sub-block.
+in that sub-block. In every pass only the branches in the block's mask write
+the channel state.
 
 Channel state
 ~~~~~~~~~~~~~
@@ -317,9 +323,12 @@ Channel state
 The channel-state macro holds one tap per word at address
 ``{slot, branch, sub_block, tap}`` (1 + 2 + 3 + 2 bits), with I in bits
 ``[15:0]`` and Q in ``[31:16]``. Each slot has a valid flag per branch,
-cleared by the core reset. When a first pass starts in slot X, the flags of X
-are cleared, and when it ends they are set for the branches in the block's
-mask.
+cleared by the core reset. When a first pass is decided in slot X, the flags
+of X are written once, set for the branches in the block's mask and clear for
+the others. This is equivalent to clearing them at the start of the pass and
+setting them at its end, because their only reader is a later first pass in
+the other slot, and a pass never starts before the one ahead of it has ended.
+The flags of a released slot keep their value.
 
 The taps used for branch ``b`` and sub-block ``j`` are:
 
@@ -404,8 +413,9 @@ and its count of passes done.
 Passes alternate between the slots. The slot whose turn it is next is the one
 that the last pass did not use (slot 0 after reset). Consecutive pass starts
 are at least 263, 263 and 264 cycles apart in a repeating pattern counted from
-the core reset, so a fully loaded engine completes one block every 790 cycles. The position in the pattern advances by one with every pass
-started, whatever the waits between passes.
+the core reset, so a fully loaded engine completes one block every 790
+cycles. The position in the pattern advances by one with every pass started,
+whatever the waits between passes.
 
 When a pass may start (the earliest start cycle, or any later cycle while it
 waits), the engine chooses:
@@ -418,13 +428,25 @@ waits), the engine chooses:
    next pass instead (a fallback pass). With both slots free it waits without
    a limit.
 
-A block is released when its count of passes done reaches the iterations
+A fallback pass therefore starts exactly 263 cycles after its earliest start.
+A block that is ready in the cycle of that decision takes the turn slot
+instead, because rule 2 comes first. ``WAIT_CYCLES`` counts every cycle in which a pass may
+start and none is chosen, also while both slots are free, so it counts from
+the core reset on.
+
+A block is released when its count of passes done is at least the iterations
 copied at its first pass. Iterations are 2 or 3, so every block is fitted at
 least once.
 
-The decision is taken a fixed number of cycles ahead of the start, so that the
-first taps and gains can be read in time. This lead is the same for every
-pass and is not visible at the ports except as a constant delay.
+The engine decides each pass 34 cycles ahead of its start, on edge -34 of the
+pass pipeline, so that the taps and gains of sub-block 0 can be read in time.
+On that edge a first pass takes the ready block, its configuration copy and
+the channel-state flags of its slot, and the events of ``FALLBACK_PASSES``,
+``WAIT_CYCLES`` and ``BLOCK_PERIOD`` are registered. A register write that
+the core stores on edge -34 or later therefore reaches only the next block.
+``PASSES_DONE`` and ``BLOCKS_DONE`` count, and a released slot becomes free,
+on edge 263, which loads the last LLR word of the pass. The lead is the same
+for every pass, so it shows at the ports only as a constant delay.
 
 In steady traffic the passes run ``k p1, k-1 p3, k p2, k+1 p1, k p3, ...``.
 The first block after a reset runs ``p1`` and then, after the fallback wait,
@@ -436,7 +458,7 @@ LLR output
 During a pass ``llr_valid`` is high for 256 consecutive cycles.
 ``llr_first`` is high with symbol 0 of every pass, and ``llr_block`` (slot),
 ``llr_pass`` (0 for the first pass, then 1 and 2) and ``llr_last_pass`` are
-valid with every word.
+valid with every word. Between passes every ``llr_*`` output is 0.
 
 A priori input
 ~~~~~~~~~~~~~~
@@ -444,18 +466,28 @@ A priori input
 The decoder returns 256 a priori words for each pass that is not the block's
 last, in order, starting with ``apr_first``. The slot is taken from
 ``apr_block`` in the cycle of ``apr_first``, and later words of the stream go
-to the same slot at symbols 1 to 255. A word is written unless its slot is
+to the same slot at symbols 1 to 255. ``apr_first`` and ``apr_block`` count
+only together with ``apr_valid``. A word is written unless its slot is
 running a pass after its first (from the start of that pass until its last
 soft symbol has been read), or it lies
 beyond symbol 255, or no ``apr_first`` has been seen since the core reset.
-Dropped words are counted in ``APR_ERRORS``. Words for a free slot, or for a
-slot in its first pass, are written, which is harmless because the next pass
-of that slot reads only the words of its own block.
+Dropped words are counted in ``APR_ERRORS``, and a dropped word still takes
+its symbol index. Words for a free slot, or for a slot in its first pass, are
+written, which is harmless because the next pass of that slot reads only the
+words of its own block.
+
+The soft mapper registers the port, then takes the slot, the symbol index and
+the drop decision in the next cycle, from the state of the slot in that
+cycle, and writes the macro after that. Counted in the edges of the later
+pass, a word is dropped when the port register samples it on edge -1 to 253.
+The slot is marked on edge -1 and cleared on edge 254, one edge after the
+macro latches the read of symbol 255.
 
 The decoder must deliver the whole stream for a pass, in order, before the
 next pass of that slot starts, which is at least 263 cycles after the pass
-ends. A word then always reaches the soft-symbol macro before the pass reads
-its symbol, because the soft mapper writes it 5 cycles after the port and the
+ends, and its last word must be sampled on edge -2 of that pass or earlier.
+A word then always reaches the soft-symbol macro before the pass reads its
+symbol, because the soft mapper writes it 5 cycles after the port and the
 pass reads a soft symbol 3 cycles ahead of its sample.
 
 Lanes, rings and blocks
@@ -471,6 +503,10 @@ is not empty and the ring writer can take the word. The write and read
 pointers are 4-bit Gray counts, each crossing in a two-flop synchronizer. The
 high-water mark is the largest fill seen by the core side.
 
+Each overflow flips a toggle in the lane domain, and the toggle crosses into
+the core in a two-flop synchronizer, where every change counts one overflow.
+Overflows while ``clk_core`` is stopped therefore show as at most one.
+
 Ring writer
 ~~~~~~~~~~~
 
@@ -479,7 +515,9 @@ only. Every word is written at ``wp_b``, which then advances by one. The ring
 address ``a`` lies in the even macro for ``a[0] = 0`` and the odd one for
 ``a[0] = 1``, at word ``a[9:1]``. A pass reads each macro every other cycle,
 and a write waits until its macro is not being read, which is at most one
-cycle.
+cycle. The ring writer holds the waiting word in one register and reports
+every written word, with its address and marker bit, to the block assembler
+one cycle later.
 
 Block assembler
 ~~~~~~~~~~~~~~~
@@ -489,28 +527,67 @@ mask is the one that the assembler last used. Both reset to all four
 branches. A block's mask is fixed when the block opens and stays with it until
 release, so a later change never alters a block that is filling or iterating.
 
+Each branch counts the words written on it since its last marker, and the
+count stops at 256. A marker is symbol 0 of its branch, and the word written
+``n`` words after it is symbol ``n``. Marker spacings below are this count,
+not a difference of ring addresses.
+
 While the requested mask is empty no block opens. Otherwise a block opens
 at a marker on any branch in the applied or the requested mask,
 when no block is open. The block's mask and the applied mask then become the
-requested mask. The branch of that marker is the first branch ``f``. The
-markers of the other branches in the mask must arrive no later than the symbol
-that ``f`` writes 32 symbols after its marker. If one is missing then, the
-block is discarded and counted as a deskew error. A second marker on a branch
-of the open block before the window closes, or a marker on any branch whose
-previous marker lies a distance other than 256 symbols back, is counted as a
-framing error and discards the blocks that contain that branch and have not
-completed on it. The marker that ends a window or causes an error can open the
-next block.
+requested mask. The branch of that marker is the first branch ``f``, and if
+several such branches write a marker in the same cycle, the lowest of them is
+``f``. The words of ``f`` time the window even when ``f`` is in the applied
+mask only and not in the block's mask.
 
-A block is ready when every branch in its mask has written its symbol 255. The
-engine holds one ready block. If another becomes ready first, the older is
-dropped and counted as a ring overflow.
+The markers of the other branches in the mask must arrive no later than the
+symbol that ``f`` writes 32 symbols after its marker (its 33rd word). A
+marker written in the same cycle as that symbol is on time, and the window
+closes with it. ``STATUS[7]`` is high from the opening marker until then. If
+a marker is missing when the window closes, the block is discarded and
+counted as a deskew error. While ``f`` writes no words the window stays open,
+and a reset of lane ``f`` discards the open block.
 
-A write at the start address of the oldest block still held on that branch
-(ready or in a slot) is counted as a ring overflow. ``RING_MIN_SPARE`` keeps
-the smallest distance, in symbols, from a write to that address. The write
-itself goes ahead, so the oldest block then finishes with damaged samples.
-A block discarded by a lane reset is not counted.
+A second marker on a branch of the open block before the window closes, or a
+marker on any branch whose previous marker lies a distance other than 256
+symbols back, is counted as a framing error and discards the blocks that
+contain that branch and have not completed on it. The open block is
+discarded even when that branch has not yet delivered its marker to it.
+``FRAMING_ERRORS`` counts every such marker, up to four in one cycle. The
+first marker on a branch after a reset of that lane or of the core has no
+previous marker and is not checked.
+
+A marker that ends a window, causes an error or belongs to a block discarded
+in the same cycle can open the next block in that cycle. Markers that
+complete a block closing on time in that cycle belong to it and open nothing.
+
+After its window a block fills until every branch in its mask has written its
+symbol 255, and it is then ready. The assembler tracks up to four filling
+blocks in a table, each in the lowest free entry, which is enough because a
+branch has at most one block that it has not completed. A block whose lane
+stops in mid-block without a reset is never ready while that lane stays
+silent, and it is counted nowhere. It
+waits until a framing error or a reset of that lane discards it, while later
+blocks whose mask leaves that lane out go through.
+
+A reset of lane ``N`` discards the open block if ``N`` is in its mask or is its
+``f``, and every filling block that has not completed on branch ``N``. Blocks
+discarded by a lane reset are counted neither as deskew nor as framing
+errors.
+
+The engine holds one ready block. If another becomes ready first, the older is
+dropped and counted as a ring overflow. If several blocks become ready in the
+same cycle, the one in the lowest table entry is kept, and each other counts
+as a ring overflow.
+
+Ring overflow and ``RING_MIN_SPARE`` are measured at every write, against the
+oldest held block that contains the branch. That block is the one in the
+older slot, then the one in the younger slot, then the ready block. For a
+write at ring address ``a`` the distance is ``(start_b - a) mod 1,024``. A
+distance of 0 is counted as a ring overflow, and ``RING_MIN_SPARE`` keeps the
+smallest distance seen. Writes on a branch that no held block contains are
+not measured. The write itself goes ahead, so the oldest block then finishes
+with damaged samples.
 
 Throughput and occupancy
 ------------------------
@@ -593,7 +670,11 @@ Clocks, resets and modes
 
 The clocks are asynchronous to each other. Each domain has an active-low reset
 port, asserted asynchronously and released through a two-flop reset
-synchronizer of that domain.
+synchronizer of that domain. The reset of lane domain N is ``core_rst_n`` and
+``laneN_rst_n`` combined (low when either is low) in front of that lane's
+synchronizer. In the core, each lane reset passes through a two-flop
+synchronizer on both edges, so the branch logic that it clears sees it assert
+and release on ``clk_core`` edges.
 
 .. list-table::
    :header-rows: 1
@@ -612,8 +693,8 @@ synchronizer of that domain.
      - lane N's input registers and write side, and through a synchronizer the
        read side of its buffer and branch N's marker state
      - the other branches go on; blocks already ready or in a slot finish
-       normally with their stored samples; the block still filling on branch N
-       is discarded
+       normally with their stored samples; the blocks that branch N has not
+       completed are discarded
      - 125 ns
    * - ``reg_rst_n``
      - the register port's handshake side
@@ -638,15 +719,29 @@ words are dropped too. The register domain is not reset, but its requests
 wait for the core. After the release every branch counts as unaligned until
 its first marker.
 
+The core leaves reset on the second ``clk_core`` edge after ``core_rst_n``
+rises. An a priori word sampled on either of these two edges is dropped and
+not counted in ``APR_ERRORS``.
+
+The core reset asserts asynchronously on both sides of every elastic buffer,
+so it works while ``clk_core`` is stopped. When it is released with
+``clk_core`` still stopped, each lane side leaves reset on its own clock and
+accepts 8 words, which fill the buffer, and drops the rest as overflows. The
+core side stays in reset until ``clk_core`` runs again. It then sees the
+words that were accepted (a high-water fill of 8 if the lane sent 8 or more),
+and the overflows of that time show as at most one.
+
 Lane reset
 ~~~~~~~~~~
 
 A lane reset stops lane N from writing and, through the synchronizer in the
 core, clears the read side of its elastic buffer and the marker state of
-branch N. The ring write pointer and the stored samples are kept, so blocks
-that are already ready or in a slot finish with their passes. Only the block
-still filling on branch N is discarded. The other branches, the register port
-and the decoder links go on.
+branch N. It also clears the ring writer's holding register and its word
+reports, so a word in flight to the ring is lost. The ring write pointer
+``wp_b`` and the stored samples are kept, so blocks that are already ready or
+in a slot finish with their passes. Only the blocks that branch N has not
+completed are discarded (see `Block assembler`_), without a count. The other
+branches, the register port and the decoder links go on.
 
 While the lane stays in reset, branch N delivers no marker, so every block
 that includes it ends as a deskew error. You can keep the output going by
