@@ -82,7 +82,6 @@ module block_assembler
   logic [ENTRIES-1:0]                     fill_done;
   logic [ENTRIES-1:0][BRANCHES-1:0]       pending_next;
   logic                                   insert;
-  logic                                   insert_ready;
   logic [1:0]                             insert_entry;
   logic                                   insert_found;
 
@@ -212,7 +211,6 @@ module block_assembler
       fill_done[e] = fill_valid[e] && !fill_drop[e] && pending_next[e] == '0;
     end
     insert = close_ok && open_mask != '0;
-    insert_ready = close_ok && open_mask == '0;
     insert_entry = '0;
     insert_found = 1'b0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
@@ -258,11 +256,6 @@ module block_assembler
     new_ready_mask = '0;
     new_ready_start = start_next;
     ready_losses = '0;
-    if (insert_ready) begin
-      new_ready = 1'b1;
-      new_ready_mask = '0;
-      new_ready_start = start_next;
-    end
     for (int e = ENTRIES - 1; e >= 0; e--) begin
       if (fill_done[e]) begin
         if (new_ready) begin

@@ -262,15 +262,18 @@ module pass_engine
     end
   end
 
+  // Take the ready block in the decision cycle itself. A block that becomes
+  // ready in that cycle then replaces it in the ready record instead of being
+  // cleared by a late take.
+  assign ready_take = start_new;
+
   // Register the decision events
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ready_take <= 1'b0;
       event_first_pass <= 1'b0;
       event_fallback <= 1'b0;
       event_wait <= 1'b0;
     end else begin
-      ready_take <= start_new;
       event_first_pass <= start_new;
       event_fallback <= start_fallback;
       event_wait <= waiting;
