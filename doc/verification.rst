@@ -339,3 +339,28 @@ lists the five that no run catches, with the reason.
        takes it once, before it raises its acknowledge, and the host must
        hold ``reg_wdata`` until ``reg_ack`` rises, so any later change comes
        after the access.
+
+Known weaknesses
+----------------
+
+These were found by reading the RTL against the specification. No run
+shows them, and the design keeps them for now.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - What happens
+   * - a second marker on a branch of the open block, at a spacing of exactly
+       256, while the first branch ``f`` has stalled
+     - The marker is ignored instead of being counted as a framing error,
+       because the framing test looks only at the spacing. The window stays
+       open until ``f`` delivers its symbol 32.
+   * - an open block that closes while all four entries of the assembler's
+       table hold filling blocks
+     - The closing block is dropped without a count. This needs ``f`` to
+       stall for a whole block while the other lanes go on.
+   * - a lane that stops in mid-block and later resumes without a reset
+     - The block completes with the samples that the ring still holds for
+       the other branches, which may have been overwritten, and nothing
+       measures that.
