@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow
   WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8
 CONFIG = signoff/pinite_teq.toml
 
-.PHONY: views synth floorplan place ci-place cts route gds report-place pin-order check-floorplan early \
+.PHONY: views synth floorplan place ci-place cts grt route gds report-place pin-order check-floorplan early \
   signoff ci synth-taps clean-flow
 
 # Run-time macro views
@@ -37,6 +37,9 @@ ci-place: place report-place
 
 cts: views
 	$(ORFS) cts
+
+grt: views
+	$(ORFS) grt
 
 route: views
 	$(ORFS) route

@@ -7,6 +7,79 @@ estimate_parasitics -placement
 report_tns
 report_wns
 
+# Mean late arrival of clk_core at its register and SRAM clock pins. With both corners
+# loaded the late arrival is the slow corner's, so the 5% late derate is divided out.
+proc core_mean_arrival {} {
+  set pins [all_registers -clock_pins]
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
+    lappend pins {*}[get_pins [get_full_name $cell]/clk*]
+  }
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    set names {}
+    foreach clock [get_property $pin clocks] { lappend names [get_name $clock] }
+    if {"clk_core" ni $names} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [list [expr {$sum / $count / 1.05}] $count]
+}
+
+# Pad the clk_core root up to the middle of its 3.2 to 3.5 ns insertion window. Each pad
+# cell goes between the port and the tree, so the lane and register clock muxes see it too.
+set block [ord::get_db_block]
+set port [$block findBTerm clk_core]
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set port_x [$port_box xCenter]
+set port_y [expr {[$port_box yCenter] + 20000}]
+set target 3.35
+set pad_cells {
+  sky130_fd_sc_hd__clkdlybuf4s50_2 0.86
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.46
+  sky130_fd_sc_hd__clkdlybuf4s18_2 0.31
+  sky130_fd_sc_hd__clkbuf_2 0.16
+}
+lassign [core_mean_arrival] mean sinks
+puts [format "post_cts: clk_core mean insertion %.3f ns at %d pins before padding" $mean $sinks]
+set pads 0
+while {$pads < 12 && $target - $mean > 0.08} {
+  set deficit [expr {$target - $mean}]
+  set cell sky130_fd_sc_hd__clkbuf_2
+  if {$pads == 0} {
+    # Drive the trunk to the tree and the clock muxes from a strong buffer.
+    set cell sky130_fd_sc_hd__clkbuf_8
+  } else {
+    foreach {name delay} $pad_cells {
+      if {$delay <= $deficit + 0.08} {
+        set cell $name
+        break
+      }
+    }
+  }
+  set root_net [[$port getNet] getName]
+  set pad_name clk_core_pad_$pads
+  insert_buffer -net $root_net -buffer_cell $cell -buffer_name $pad_name
+  set port_loads [[$port getNet] getITerms]
+  if {[llength $port_loads] != 1} { error "post_cts: clk_core drives [llength $port_loads] pins after padding" }
+  set instance [[lindex $port_loads 0] getInst]
+  $instance setLocation $port_x [expr {$port_y + 5440 * $pads}]
+  $instance setPlacementStatus PLACED
+  [[$instance findITerm X] getNet] setSigType CLOCK
+  estimate_parasitics -placement
+  lassign [core_mean_arrival] mean sinks
+  puts [format "post_cts: pad %s (%s), clk_core mean insertion %.3f ns" [$instance getName] $cell $mean]
+  incr pads
+}
+puts "post_cts: $pads pad cells at the clk_core root"
+
+# Read the constraints again, so that the port references follow the padded tree
+source $::env(PINITE_SDC)
+estimate_parasitics -placement
+report_clock_skew
+report_tns
+report_wns
+
 # Repair setup and hold, then legalize
 repair_timing_helper
 source $::env(FLOW_SCRIPTS_DIR)/conb_padding.tcl
