@@ -1,34 +1,37 @@
 # Pinite-TEQ
 
-Pinite-TEQ is the quad-diversity turbo demodulator of the troposcatter modem ASIC, taken to GDS as one flat block on sky130 at 75 MHz. It aligns four diversity lanes that arrive on their own recovered clocks, runs two or three soft-interference-cancellation passes over every 256-symbol block together with the turbo decoder, and sends extrinsic LLRs to the decoder on its east edge. It holds about 38,000 cells and ten SRAM macros.
+Pinite-TEQ is the quad-diversity turbo demodulator of the troposcatter modem ASIC, built as one flat block on sky130hd at 75 MHz. It aligns four diversity lanes that arrive on their own recovered clocks, runs two or three soft-interference-cancellation passes over every 256-symbol block together with the turbo decoder, and sends extrinsic LLRs to the decoder on its east edge. At `TAPS` = 2 it synthesizes to 212,256 cells around ten SRAM macros.
 
-Layout picture: `runs/layout.png` (to be added with the first routed run).
+![Placed layout at TAPS = 2](runs/layout.png)
+
+The picture shows the placed design of run `base` at commit `cb636c1`: the eight ring macros in two columns on the west, the soft-symbol macro north-east and the channel-state macro south-east, with the lane pins on the west edge, the decoder links on the east edge and the register port on the north edge.
 
 ## Targets and results
 
-Every figure is at `ss_100C_1v60` with 5% OCV unless the row says otherwise. Figures that rest on the SRAM macros use their typical-only Liberty view and are estimates.
+Timing figures are at `ss_100C_1v60` with 5% OCV unless the row says otherwise. Figures that rest on the SRAM macros use their typical-only Liberty view and are estimates. Each figure names the commit and the run that made it; the runs are recorded in `runs/`.
 
-| Target | Specification | Measured |
-|---|---|---|
-| Clock period | 75 MHz (13.333 ns) at `ss_100C_1v60`, 5% OCV | not yet measured |
-| Setup and hold | closed in `func` and `shift`, at `ss_100C_1v60` and `ff_n40C_1v95` | not yet measured |
-| Lane input budget | input delay 2.0 ns min, 18.0 ns max on rising `laneN_clk` | not yet measured |
-| LLR output budget | output delay 6.0 ns | not yet measured |
-| A priori input budget | input delay 6.7 ns | not yet measured |
-| Register port budget | 8.0 ns each way | not yet measured |
-| `clk_core` tree | insertion 3.2 to 3.5 ns, skew at most 0.6 ns | not yet measured |
-| Lane clock trees | insertion at most 3.0 ns, skew at most 0.5 ns | not yet measured |
-| Gray-bus skew | at most 3.0 ns bit to bit, slow and fast corners | not yet measured |
-| Elastic buffers | no overflow or underflow at +200 and -200 ppm with 32 symbols of skew | not yet measured |
-| Throughput | one block per 790 core cycles at three iterations | not yet measured |
-| Outline | 1.6:1 east-west to north-south, from 46% utilization | not yet measured |
-| Routing | met1 to met5, power grid on met4 and met5 | not yet measured |
-| Static IR drop | at most 3% per rail, each SRAM at 3 mW above its Liberty power | not yet measured |
-| Cell count | near 38,000 at the chosen `TAPS` (first synthesis at 2, 3 and 4) | not yet measured |
+| Target | Specification | Measured | Commit, run | State |
+|---|---|---|---|---|
+| Cell count | about 38,000, `TAPS` chosen nearest after synthesis at 2, 3 and 4 | 212,256 cells at `TAPS` = 2 (222,943 / 284,072 / 351,049 at 2 / 3 / 4 at an earlier commit); 75,375 with stock synthesis settings | `d7f9ae1`, `base` synthesis; `3b8fbbc`, `taps2` to `taps4` (`runs/cell_count.rst`) | open: 5.6 times the estimate, over the sign-off size ceiling |
+| Setup at placement | within 5% of the period (WNS no worse than -0.67 ns) | WNS -0.57 ns, TNS -3.61 ns, hold +0.43 ns; every failing endpoint is a scan shift path (scan data input or `scan_out`), which the flow times at the functional period | `cb636c1`, run `base` placement (`runs/place_base_taps2.rst`) | closed |
+| Setup and hold, both modes, slow and fast corners | closed after routing | not yet measured | | open: not routed |
+| Throughput | one block per 790 core cycles at three iterations | largest pass p to p+3 interval 790 cycles while backlogged, every interval exactly 790 | `cb636c1`, bench run `test=throughput` | closed |
+| Elastic buffers | no overflow or underflow at +200 and -200 ppm with 32 symbols of skew | no overflow, high-water fill 1 of 8 on every lane, `RING_MIN_SPARE` 302 symbols, block period 801 and 799 cycles | `a7eab8c`, `make elastic-figures` (bench runs `workload` and `workload_slow`) | closed |
+| Lane input budget | input delay 2.0 ns min, 18.0 ns max on rising `laneN_clk` | constrained as specified, not yet timed on a layout | `signoff --early` on the placed database | open |
+| LLR output and a priori input budgets | output delay 6.0 ns, input delay 6.7 ns | constrained as specified, not yet timed on a layout | | open |
+| Register port budget | 8.0 ns each way | constrained as specified, not yet timed on a layout | | open |
+| `clk_core` tree | insertion 3.2 to 3.5 ns, skew at most 0.6 ns | not yet measured | | open |
+| Lane clock trees | insertion at most 3.0 ns, skew at most 0.5 ns | not yet measured | | open |
+| Gray-bus skew | at most 3.0 ns bit to bit, slow and fast corners | not yet measured | | open |
+| Outline | 1.6:1 east-west to north-south, from 46% utilization | die 3,689.20 x 2,317.44 um (1.59:1), core 3,668.96 x 2,295.68 um at 45.95% | `cb636c1`, run `base` floorplan | closed at the floorplan |
+| Routing | met1 to met5, power grid on met4 and met5 | grid built on met1, met4 and met5; not yet routed | | open |
+| Static IR drop | at most 3% per rail, each SRAM at 3 mW above its Liberty power | not yet measured | | open |
+| Four-state reset | no control output unknown after reset | 5,000 core cycles without an unknown control output | `a7eab8c`, `make reset-xcheck` | closed |
+| Scan | 16 chains, lockups between clock trees, 0011 shifts through every chain | 16 chains of 507 and 508 flops, 9 lockups, shift passes on a placed test netlist | `doc/scan.rst` | open until run on the routed netlist |
 
 ## Status
 
-Nothing is closed yet, and the design is not signed off. Every target above is open until a run measures it, and the runs are recorded in `runs/`.
+The design is not signed off. The functional checks pass: `signoff run signoff/pinite_teq.toml --only lock,design,bench,coverage,mutants` gives lock, design, bench (twelve runs), coverage (99.1% of lines and 96.9% of branches) and mutants (26 of 30 and 18 of 20 caught, against 26 and 14 needed) at commit `cb636c1`. The flow runs through placement in CI, with the early sign-off checks and the floorplan check on the placed database. The clock trees, routing, GDS and the full sign-off run are open, and every miss that is known stands in `signoff/pending` with its figure. RTL freeze has not been declared.
 
 ## Documents
 
