@@ -1,8 +1,8 @@
 Placement at TAPS = 2
 =====================
 
-Run ``base`` placed the ``TAPS`` = 2 netlist of commit ``d7f9ae1`` (212,256
-cells) with the committed flow settings and the scan stitching of
+Run ``base`` at commit ``3f99cec`` placed the ``TAPS`` = 2 netlist
+synthesized from the RTL of ``d7f9ae1`` (212,256 cells) with the flow settings and the scan stitching of
 ``flow/scripts/scan_stitch.tcl``. The RTL changes up to ``cb636c1`` came
 after its synthesis and touch two control paths only. Timing was read with
 ``flow/scripts/report_placed.tcl`` at ``ss_100C_1v60``, with placement

@@ -4,7 +4,7 @@ Pinite-TEQ is the quad-diversity turbo demodulator of the troposcatter modem ASI
 
 ![Placed layout at TAPS = 2](runs/layout.png)
 
-The picture shows the placed design of run `base` at commit `cb636c1`: the eight ring macros in two columns on the west, the soft-symbol macro north-east and the channel-state macro south-east, with the lane pins on the west edge, the decoder links on the east edge and the register port on the north edge.
+The picture shows the placed design of run `base` at commit `3f99cec`: the eight ring macros in two columns on the west, the soft-symbol macro north-east and the channel-state macro south-east, with the lane pins on the west edge, the decoder links on the east edge and the register port on the north edge.
 
 ## Targets and results
 
@@ -13,7 +13,7 @@ Timing figures are at `ss_100C_1v60` with 5% OCV unless the row says otherwise. 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
 | Cell count | about 38,000, `TAPS` chosen nearest after synthesis at 2, 3 and 4 | 212,256 cells at `TAPS` = 2 (222,943 / 284,072 / 351,049 at 2 / 3 / 4 at an earlier commit); 75,375 with stock synthesis settings | `d7f9ae1`, `base` synthesis; `3b8fbbc`, `taps2` to `taps4` (`runs/cell_count.rst`) | open: 5.6 times the estimate, over the sign-off size ceiling |
-| Setup at placement | within 5% of the period (WNS no worse than -0.67 ns) | WNS -0.57 ns, TNS -3.61 ns, hold +0.43 ns; every failing endpoint is a scan shift path (scan data input or `scan_out`), which the flow times at the functional period | `cb636c1`, run `base` placement (`runs/place_base_taps2.rst`) | closed |
+| Setup at placement | within 5% of the period (WNS no worse than -0.67 ns) | WNS -0.57 ns, TNS -3.61 ns, hold +0.43 ns; every failing endpoint is a scan shift path (scan data input or `scan_out`), which the flow times at the functional period | `3f99cec`, run `base` placement (`runs/place_base_taps2.rst`) | closed |
 | Setup and hold, both modes, slow and fast corners | closed after routing | not yet measured | | open: not routed |
 | Throughput | one block per 790 core cycles at three iterations | largest pass p to p+3 interval 790 cycles while backlogged, every interval exactly 790 | `cb636c1`, bench run `test=throughput` | closed |
 | Elastic buffers | no overflow or underflow at +200 and -200 ppm with 32 symbols of skew | no overflow, high-water fill 1 of 8 on every lane, `RING_MIN_SPARE` 302 symbols, block period 801 and 799 cycles | `a7eab8c`, `make elastic-figures` (bench runs `workload` and `workload_slow`) | closed |
@@ -23,7 +23,7 @@ Timing figures are at `ss_100C_1v60` with 5% OCV unless the row says otherwise. 
 | `clk_core` tree | insertion 3.2 to 3.5 ns, skew at most 0.6 ns | not yet measured | | open |
 | Lane clock trees | insertion at most 3.0 ns, skew at most 0.5 ns | not yet measured | | open |
 | Gray-bus skew | at most 3.0 ns bit to bit, slow and fast corners | not yet measured | | open |
-| Outline | 1.6:1 east-west to north-south, from 46% utilization | die 3,689.20 x 2,317.44 um (1.59:1), core 3,668.96 x 2,295.68 um at 45.95% | `cb636c1`, run `base` floorplan | closed at the floorplan |
+| Outline | 1.6:1 east-west to north-south, from 46% utilization | die 3,689.20 x 2,317.44 um (1.59:1), core 3,668.96 x 2,295.68 um at 45.95% | `3f99cec`, run `base` floorplan | closed at the floorplan |
 | Routing | met1 to met5, power grid on met4 and met5 | grid built on met1, met4 and met5; not yet routed | | open |
 | Static IR drop | at most 3% per rail, each SRAM at 3 mW above its Liberty power | not yet measured | | open |
 | Four-state reset | no control output unknown after reset | 5,000 core cycles without an unknown control output | `a7eab8c`, `make reset-xcheck` | closed |
