@@ -14,8 +14,9 @@ LOGS = build/flow/logs/sky130hd/pinite_teq/$(FLOW_VARIANT)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8
 CONFIG = signoff/pinite_teq.toml
+REPORT_THREADS ?= 8
 
-.PHONY: views synth floorplan place ci-place cts grt route gds report-place pin-order check-floorplan early \
+.PHONY: views synth floorplan place ci-place cts shift-hold grt route gds report-place pin-order check-floorplan early \
   signoff ci synth-taps clean-flow
 
 # Run-time macro views
@@ -37,6 +38,15 @@ ci-place: place report-place
 
 cts: views
 	$(ORFS) cts
+	$(MAKE) shift-hold
+
+# Hold repair in scan shift on the repaired tree, written over 4_cts.odb
+shift-hold:
+	cp $(RESULTS)/4_1_cts.odb $(RESULTS)/4_1_cts_func.odb
+	SHIFT_HOLD_IN=$(CURDIR)/$(RESULTS)/4_1_cts_func.odb SHIFT_HOLD_OUT=$(CURDIR)/$(RESULTS)/4_cts.odb \
+	  PINITE_SHIFT_SDC=$(CURDIR)/flow/constraints/pinite_teq_shift.sdc MACRO_VIEWS=$(CURDIR)/build/flow/macros \
+	  FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS_DIR=$(CURDIR)/flow/scripts PDK_ROOT=$(PDK_ROOT) \
+	  $(OPENROAD) -exit -no_init -threads 8 flow/scripts/shift_hold.tcl | tee $(CURDIR)/$(LOGS)/4_2_shift_hold.log
 
 grt: views
 	$(ORFS) grt
@@ -51,7 +61,7 @@ gds: views
 report-place:
 	cd $(RESULTS) && RESULTS_DIR=$(CURDIR)/$(RESULTS) PINITE_SDC=$(CURDIR)/flow/constraints/pinite_teq_func.sdc \
 	  PINITE_FLOW=1 MACRO_VIEWS=$(CURDIR)/build/flow/macros \
-	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads 8 $(CURDIR)/flow/scripts/report_placed.tcl \
+	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -exit -no_init -threads $(REPORT_THREADS) $(CURDIR)/flow/scripts/report_placed.tcl \
 	  | tee $(CURDIR)/$(LOGS)/report_placed.log
 
 # West pin order for the lane receivers, copied from the flow's floorplan

@@ -83,3 +83,10 @@ reason = "scan flops replace the flops at the floorplan and the chains are stitc
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes between clock trees, inserted after placement"
+
+# Scan ports in the functional mode, where they are idle and keep the shift budgets
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]

@@ -48,6 +48,7 @@ set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
 set functional_inputs [get_ports {lane*_clk lane*_valid lane*_data[*] lane*_marker apr_* reg_clk reg_req reg_write reg_addr[*] reg_wdata[*]}]
 set_case_analysis 0 $functional_inputs
 
-# Bound the functional outputs by one functional core period. They follow the shifting flops and
-# are not observed during shift, so they have no budget of their own in this mode.
-set_max_delay 13.333 -to [get_ports {llr_* reg_ack reg_rdata[*]}]
+# Bound the functional outputs by one functional core period from their register's clock pin. They
+# follow the shifting flops and are not observed during shift, so they have no budget of their own in
+# this mode, and the tree's latency is left out because no neighbour samples them.
+set_max_delay -ignore_clock_latency 13.333 -to [get_ports {llr_* reg_ack reg_rdata[*]}]

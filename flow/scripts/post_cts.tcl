@@ -26,8 +26,10 @@ proc core_mean_arrival {} {
   return [list [expr {$sum / $count / 1.05}] $count]
 }
 
-# Pad the clk_core root up to the middle of its 3.2 to 3.5 ns insertion window. Each pad
-# cell goes between the port and the tree, so the lane and register clock muxes see it too.
+# Drive the clk_core trunk from a clkbuf_16 beside the south pin, then pad the root up to the
+# middle of the 3.2 to 3.5 ns insertion window. The port's buf_2 driving cell would otherwise drive
+# the long wire to the tree's root with a 2.4 ns slew at the slow corner. Each cell goes between the
+# port and the tree, so the lane and register clock muxes see it too.
 set block [ord::get_db_block]
 set port [$block findBTerm clk_core]
 set port_box [[lindex [$port getBPins] 0] getBBox]
@@ -41,14 +43,13 @@ set pad_cells {
   sky130_fd_sc_hd__clkbuf_2 0.16
 }
 lassign [core_mean_arrival] mean sinks
-puts [format "post_cts: clk_core mean insertion %.3f ns at %d pins before padding" $mean $sinks]
+puts [format "post_cts: clk_core mean insertion %.3f ns at %d pins from the tree builder" $mean $sinks]
 set pads 0
-while {$pads < 12 && $target - $mean > 0.08} {
+while {$pads == 0 || ($pads < 12 && $target - $mean > 0.08)} {
   set deficit [expr {$target - $mean}]
   set cell sky130_fd_sc_hd__clkbuf_2
   if {$pads == 0} {
-    # Drive the trunk to the tree and the clock muxes from a strong buffer.
-    set cell sky130_fd_sc_hd__clkbuf_8
+    set cell sky130_fd_sc_hd__clkbuf_16
   } else {
     foreach {name delay} $pad_cells {
       if {$delay <= $deficit + 0.08} {
@@ -57,9 +58,7 @@ while {$pads < 12 && $target - $mean > 0.08} {
       }
     }
   }
-  set root_net [[$port getNet] getName]
-  set pad_name clk_core_pad_$pads
-  insert_buffer -net $root_net -buffer_cell $cell -buffer_name $pad_name
+  insert_buffer -net [[$port getNet] getName] -buffer_cell $cell -buffer_name clk_core_pad_$pads
   set port_loads [[$port getNet] getITerms]
   if {[llength $port_loads] != 1} { error "post_cts: clk_core drives [llength $port_loads] pins after padding" }
   set instance [[lindex $port_loads 0] getInst]
@@ -68,10 +67,10 @@ while {$pads < 12 && $target - $mean > 0.08} {
   [[$instance findITerm X] getNet] setSigType CLOCK
   estimate_parasitics -placement
   lassign [core_mean_arrival] mean sinks
-  puts [format "post_cts: pad %s (%s), clk_core mean insertion %.3f ns" [$instance getName] $cell $mean]
+  puts [format "post_cts: %s (%s), clk_core mean insertion %.3f ns" [$instance getName] $cell $mean]
   incr pads
 }
-puts "post_cts: $pads pad cells at the clk_core root"
+puts "post_cts: $pads cells at the clk_core root"
 
 # Read the constraints again, so that the port references follow the padded tree
 source $::env(PINITE_SDC)
@@ -79,6 +78,9 @@ estimate_parasitics -placement
 report_clock_skew
 report_tns
 report_wns
+
+# Keep the padded tree before repair, which can be stopped
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
 # Repair setup and hold, then legalize
 repair_timing_helper
