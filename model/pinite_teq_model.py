@@ -28,7 +28,7 @@ QAM_INNER = 324
 QAM_OUTER = 972
 
 
-# Number helpers
+# Saturation and shifts
 
 def sat(value, bits):
     high = (1 << (bits - 1)) - 1
