@@ -22,7 +22,7 @@ Timing figures are at `ss_100C_1v60` with 5% OCV unless the row says otherwise. 
 | Register port budget | 8.0 ns each way | constrained as specified, not yet timed on a layout | | open |
 | `clk_core` tree | insertion 3.2 to 3.5 ns, skew at most 0.6 ns | mean insertion 5.99 ns, skew 1.78 ns at `ss_100C_1v60` (2.38 ns and 0.72 ns at `ff_n40C_1v95`), placement parasitics | `7aee29c`, run `base` clock tree (`runs/cts_base_taps2.rst`) | open: the stock tree needs seven levels over the 3.67 mm core |
 | Lane clock trees | insertion at most 3.0 ns, skew at most 0.5 ns | insertion at most 2.08 ns, skew at most 0.07 ns at `ss_100C_1v60`, placement parasitics | `7aee29c`, run `base` clock tree | met before routing |
-| Gray-bus skew | at most 3.0 ns bit to bit, slow and fast corners | worst 2.76 ns at `ss_100C_1v60` on the clock-tree database | `08a4e54`, `make gray-skew` on `4_cts.odb` | met before routing |
+| Gray-bus skew | at most 3.0 ns bit to bit, slow and fast corners | within 3.0 ns at both corners, worst 2.76 ns at `ss_100C_1v60`, on the clock-tree database | `08a4e54`, `make gray-skew` on `4_cts.odb` | met before routing |
 | Outline | 1.6:1 east-west to north-south, from 46% utilization | die 3,689.20 x 2,317.44 um (1.59:1), core 3,668.96 x 2,295.68 um at 45.95% | `3f99cec`, run `base` floorplan | closed at the floorplan |
 | Routing | met1 to met5, power grid on met4 and met5 | grid built on met1, met4 and met5; not yet routed | | open |
 | Static IR drop | at most 3% per rail, each SRAM at 3 mW above its Liberty power | not yet measured | | open |
