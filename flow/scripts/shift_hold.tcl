@@ -13,10 +13,18 @@ foreach lib [glob $::env(MACRO_VIEWS)/*_TT_1p8V_25C.lib] {
 read_db $::env(SHIFT_HOLD_IN)
 source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 
+# Keep the global routes of a routed database up to date around the repair
+set routed [grt::have_routes]
+set parasitics [expr {$routed ? "-global_routing" : "-placement"}]
+if {$routed} {
+  source $::env(FLOW_SCRIPTS_DIR)/pre_global_route.tcl
+  global_route -start_incremental
+}
+
 # Read the shift constraints with the tree built
 set ::clock_tree_built 1
 read_sdc $::env(PINITE_SHIFT_SDC)
-estimate_parasitics -placement
+estimate_parasitics $parasitics
 puts "shift_hold: before repair"
 report_worst_slack -min
 report_worst_slack -max
@@ -28,7 +36,10 @@ source $::env(FLOW_SCRIPTS_DIR)/conb_padding.tcl
 detailed_placement
 global_connect
 check_placement -verbose
-estimate_parasitics -placement
+if {$routed} {
+  global_route -end_incremental
+}
+estimate_parasitics $parasitics
 puts "shift_hold: after repair"
 report_worst_slack -min
 report_worst_slack -max
