@@ -112,5 +112,41 @@ Three causes stand behind these figures.
 Detailed routing
 ----------------
 
-Detailed routing was started at 05:02 on this database and is recorded in
-the table of runs with the stage that it reached.
+``do-5_2_route`` was started on this database and stopped by hand during
+its third iteration, so that the session could end with every run
+finished. Pin access and track assignment took 13 min, and each of the
+first two iterations took 13 to 14 min on 8 threads (9.6 GB)::
+
+    [INFO DRT-0199]   Number of violations = 94335.
+    [INFO DRT-0199]   Number of violations = 55397.
+    Viol/Layer        mcon   met1    via   met2   met3   met4   met5
+    Metal Spacing        0  13975      0   1146    658     27      7
+    Short                1  38267      3    701    458     42      7
+
+Of the 55,397 markers after iteration 1, 52,242 are met1 shorts and
+spacing. The router put 2.49 m of its 6.16 m of wire on met1 (40%), while
+the global router left met2 and met3 at 27% and 20% of their capacity. The
+next run should raise the met1 adjustment (0.6 in place of 0.45) so that the
+global routes, and with them the guides, move to met2 and met3. No database
+was written by the stopped router, so ``5_1_grt.odb`` is the latest
+database of the run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS, ``ss_100C_1v60`` func (ns)
+     - Overflow
+     - Router markers
+   * - global routing
+     - -4.92
+     - 0 (one gcell after repair)
+     -
+   * - detailed routing, iteration 0
+     -
+     -
+     - 94,335
+   * - detailed routing, iteration 1 (stopped)
+     -
+     -
+     - 55,397

@@ -15,3 +15,4 @@ base (TAPS 2),d7f9ae1,synthesis,,,,,,,212256
 base (TAPS 2),3f99cec,placement (3_place.odb),-0.57,-3.61,0.43,,,8422758,212256
 base (TAPS 2) clock tree,7aee29c,clock tree and shift hold repair (4_cts.odb),-13.87,-27.32,0.03,,,8422758,212256
 base (TAPS 2) global route,7aee29c,global route with antenna repair (5_1_grt.odb),-4.92,-10.68,-7.28,0,,8422758,212256
+base (TAPS 2) detailed route,7aee29c,detailed route stopped in iteration 2 (no database),,,,,55397,8422758,212256
