@@ -4,6 +4,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
 PYTHON ?= python3
+PYTHON_EXE ?= python3
 OPENROAD ?= openroad
 SIGNOFF ?= signoff
 
@@ -12,11 +13,12 @@ WORK = $(CURDIR)/build/flow
 RESULTS = build/flow/results/sky130hd/pinite_teq/$(FLOW_VARIANT)
 LOGS = build/flow/logs/sky130hd/pinite_teq/$(FLOW_VARIANT)
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=8
+  WORK_HOME=$(WORK) FLOW_VARIANT=$(FLOW_VARIANT) NUM_CORES=$(NUM_CORES)
 CONFIG = signoff/pinite_teq.toml
-REPORT_THREADS ?= 8
+NUM_CORES ?= 8
+REPORT_THREADS ?= $(NUM_CORES)
 
-.PHONY: views synth floorplan place ci-place cts shift-hold grt route gds report-place pin-order check-floorplan early \
+.PHONY: views synth floorplan place ci-place cts shift-hold grt shift-hold-grt route gds flow layout-picture report-place pin-order check-floorplan early \
   signoff ci synth-taps clean-flow
 
 # Run-time macro views
@@ -46,16 +48,30 @@ shift-hold:
 	SHIFT_HOLD_IN=$(CURDIR)/$(RESULTS)/4_1_cts_func.odb SHIFT_HOLD_OUT=$(CURDIR)/$(RESULTS)/4_cts.odb \
 	  PINITE_SHIFT_SDC=$(CURDIR)/flow/constraints/pinite_teq_shift.sdc MACRO_VIEWS=$(CURDIR)/build/flow/macros \
 	  FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS_DIR=$(CURDIR)/flow/scripts PDK_ROOT=$(PDK_ROOT) \
-	  $(OPENROAD) -exit -no_init -threads 8 flow/scripts/shift_hold.tcl | tee $(CURDIR)/$(LOGS)/4_2_shift_hold.log
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/shift_hold.tcl | tee $(CURDIR)/$(LOGS)/4_2_shift_hold.log
 
 grt: views
 	$(ORFS) grt
+	$(MAKE) shift-hold-grt
+
+# Hold repair in scan shift again after the repair at global routing, written over 5_1_grt.odb
+shift-hold-grt:
+	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_func.odb
+	SHIFT_HOLD_IN=$(CURDIR)/$(RESULTS)/5_1_grt_func.odb SHIFT_HOLD_OUT=$(CURDIR)/$(RESULTS)/5_1_grt.odb \
+	  PINITE_SHIFT_SDC=$(CURDIR)/flow/constraints/pinite_teq_shift.sdc MACRO_VIEWS=$(CURDIR)/build/flow/macros \
+	  FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS_DIR=$(CURDIR)/flow/scripts PDK_ROOT=$(PDK_ROOT) \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/shift_hold.tcl | tee $(CURDIR)/$(LOGS)/5_1_shift_hold.log
 
 route: views
 	$(ORFS) route
 
 gds: views
 	$(ORFS) finish
+
+# Small picture of the routed layout for the README
+layout-picture:
+	$(PYTHON_EXE) scripts/layout_picture.py $(RESULTS)/6_final.gds runs/layout.png \
+	  --layers $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyp --width 1000
 
 # Placed timing at the slow corner
 report-place:
@@ -78,7 +94,17 @@ check-floorplan:
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff-early
 
-signoff:
+# Every stage to GDS, in order, with the shift hold repairs between them
+flow: views
+	$(ORFS) synth
+	$(ORFS) floorplan
+	$(ORFS) place
+	$(MAKE) cts
+	$(MAKE) grt
+	$(MAKE) route
+	$(MAKE) gds
+
+signoff: flow
 	$(SIGNOFF) run $(CONFIG) --out build/signoff-full
 	$(MAKE) own-checks
 

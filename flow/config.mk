@@ -43,7 +43,7 @@ export SKIP_REPORT_METRICS = 1
 # Synthesis
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS = -booth
 export ABC_AREA = 1
 export ADDER_MAP_FILE =
 
@@ -75,7 +75,9 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/conb_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
 
 # Clock tree
-export PRE_CTS_TCL = $(FLOW_SCRIPTS)/conb_padding.tcl
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 -sink_clustering_max_diameter 100
+export PINITE_CLOCK_WINDOW = 0.40
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05

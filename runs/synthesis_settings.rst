@@ -73,3 +73,63 @@ because they are the only settings that meet the placed timing target, and
 the size check stays open (``signoff/pending``). A smaller netlist needs
 either a multiplier structure that ABC maps for speed, or RTL that splits the
 16 x 16 weighting products over two stages within the 8-cycle pass latency.
+
+Booth partial products
+----------------------
+
+The RTL of ``cb636c1`` was synthesized three more times with Yosys's
+``booth`` pass (``synth -booth``), which maps each multiplier to radix-4
+Booth partial products summed by a carry-save tree, in place of the array of
+prefix adders that the committed settings built for every row. ``ABC_AREA =
+1`` and the empty adder map were kept. Each was placed with the floorplan and
+placement hooks of this commit at 4 threads, including the scan stitch that
+starts and ends every chain on a ``clk_core`` flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``SYNTH_ARGS``
+     - Cells
+     - Logic cells
+     - Cell area with macros (um2)
+     - Placed WNS (ns)
+     - Placed TNS (ns)
+     - Setup endpoints missed
+   * - ``bn``
+     - ``-noabc -booth``
+     - 173,960
+     - 169,002
+     - 3,737,185
+     - -0.88
+     - -3.70
+     - 10
+   * - ``ba``
+     - ``-booth``
+     - 130,816
+     - 126,581
+     - 3,566,349
+     - -1.02
+     - -33.41
+     - 65
+   * - ``bt``
+     - ``-booth -arith_tree``
+     - 130,498
+     - 126,239
+     - 3,566,758
+     - -1.07
+     - -29.93
+     - 68
+
+The worst path of ``ba`` is no multiplier. It runs from the slot-order
+register of the block assembler through its fanout buffers and a 10-bit
+subtraction, and most of its 13.5 ns is buffering and wire::
+
+    report_placed: path -1.024 ns u_block_assembler/youngest_slot$_DFFE_PN0P_/Q -> u_block_assembler/distance[29]$_DFF_PN0_/D
+    report_placed: path -0.816 ns u_pass_core/u_combiner/recip[3]$_DFFE_PP_/Q -> u_pass_core/u_combiner/estimate_q[4]$_DFF_P_/D
+
+Placement runs no timing repair, and the repair after the clock tree sizes
+such paths. The flow therefore takes ``SYNTH_ARGS = -booth``: 38% fewer cells
+than the committed netlist, so the tree, the repairs and detailed routing
+have less to do, and 126,581 logic cells against the size ceiling of 114,000
+(the miss stays in ``signoff/pending``). ``-arith_tree`` gained nothing here.

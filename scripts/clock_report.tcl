@@ -55,8 +55,8 @@ foreach instance [[ord::get_db_block] getInsts] {
 puts "clock-report: $buffers clock buffers in the database"
 if {$buffers == 0} { puts "clock-report: note: no clock tree has been built in this database" }
 
-# Gather the clock pins of every register and SRAM. Latches and falling-edge
-# registers are timed at the falling clock edge.
+# Gather the clock pins of every register and SRAM. Falling-edge registers are
+# timed at the falling clock edge.
 set sram_cells [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"]
 if {[llength $sram_cells] != 10} { fail "found [llength $sram_cells] SRAMs, expected 10" }
 set sinks [dict create]
@@ -78,7 +78,14 @@ foreach clock $clock_names {
   set arrivals($clock) {}
 }
 set unclocked 0
+set lockups 0
 dict for {name pin} $sinks {
+  # A scan lockup latch is open only while its clock is low and holds shift data between
+  # trees; it is no register of the functional tree and is counted apart
+  if {[string match sky130_fd_sc_hd__dlxtn* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    incr lockups
+    continue
+  }
   set clocks {}
   foreach clock [get_property $pin clocks] { lappend clocks [get_name $clock] }
   if {[llength $clocks] == 0} { incr unclocked; continue }
@@ -94,7 +101,8 @@ dict for {name pin} $sinks {
   }
   lappend arrivals($clock) [list [expr {($late + $early) / 2.0}] $name]
 }
-puts "clock-report: [dict size $sinks] register and SRAM clock pins, $unclocked without a clock in func"
+puts "clock-report: [dict size $sinks] register, latch and SRAM clock pins, $unclocked without a clock in func,\
+  $lockups scan lockup latches left out of the figures"
 
 # Judge insertion and skew
 set misses 0

@@ -7,6 +7,34 @@ estimate_parasitics -placement
 report_tns
 report_wns
 
+# Hang the SRAM clock pins and the clock muxes' test inputs on the nearest register leaf
+set block [ord::get_db_block]
+set leaves {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_leaf_*_clk_core_regs [$inst getName]]} {
+    lappend leaves $inst
+  }
+}
+if {[llength $leaves] == 0} { error "post_cts: no register leaf in the clk_core tree" }
+foreach parked $::pinite_parked_pins {
+  lassign $parked inst_name pin_name
+  set iterm [[$block findInst $inst_name] findITerm $pin_name]
+  lassign [$iterm getAvgXY] found x y
+  set nearest ""
+  set distance 1e18
+  foreach leaf $leaves {
+    set box [$leaf getBBox]
+    set d [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set nearest $leaf
+    }
+  }
+  $iterm connect [[$nearest findITerm X] getNet]
+}
+puts "post_cts: [llength $::pinite_parked_pins] pins hung on [llength $leaves] register leaves"
+estimate_parasitics -placement
+
 # Mean late arrival of clk_core at its register and SRAM clock pins. With both corners
 # loaded the late arrival is the slow corner's, so the 5% late derate is divided out.
 proc core_mean_arrival {} {
@@ -17,6 +45,7 @@ proc core_mean_arrival {} {
   set sum 0.0
   set count 0
   foreach pin $pins {
+    if {[string match sky130_fd_sc_hd__dlxtn* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     set names {}
     foreach clock [get_property $pin clocks] { lappend names [get_name $clock] }
     if {"clk_core" ni $names} continue
@@ -29,8 +58,7 @@ proc core_mean_arrival {} {
 # Drive the clk_core trunk from a clkbuf_16 beside the south pin, then pad the root up to the
 # middle of the 3.2 to 3.5 ns insertion window. The port's buf_2 driving cell would otherwise drive
 # the long wire to the tree's root with a 2.4 ns slew at the slow corner. Each cell goes between the
-# port and the tree, so the lane and register clock muxes see it too.
-set block [ord::get_db_block]
+# port and the tree, so every sink sees it.
 set port [$block findBTerm clk_core]
 set port_box [[lindex [$port getBPins] 0] getBBox]
 set port_x [$port_box xCenter]
@@ -71,6 +99,12 @@ while {$pads == 0 || ($pads < 12 && $target - $mean > 0.08)} {
   incr pads
 }
 puts "post_cts: $pads cells at the clk_core root"
+
+# Balance the leaves, then report the mean again
+source $::env(FLOW_SCRIPTS_DIR)/clock_balance.tcl
+estimate_parasitics -placement
+lassign [core_mean_arrival] mean sinks
+puts [format "post_cts: clk_core mean insertion %.3f ns after balancing" $mean]
 
 # Read the constraints again, so that the port references follow the padded tree
 source $::env(PINITE_SDC)

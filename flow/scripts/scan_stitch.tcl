@@ -225,20 +225,31 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set order [scan_untangle [lrange $order_all $start [expr { $start + $length - 1 }]] 60]
   incr start $length
 
-  # Move a synchronizer's first stage off the end of the chain
+  # Start the chain on a core-tree flop, so that scan_in times against clk_core in both modes
+  if { [lindex $order 0 3] ne "core" } {
+    set index [lsearch -exact -index 3 $order core]
+    if { $index < 0 } {
+      error "scan: chain $chain holds no core-tree flop"
+    }
+    set moved [lindex $order $index]
+    set order [concat [list $moved] [lreplace $order $index $index]]
+    puts "scan: chain $chain starts on [[lindex $moved 0] getName] instead of a [lindex $order 1 3] flop"
+  }
+
+  # End the chain on a core-tree flop that is not a synchronizer's first stage
   set last [expr { [llength $order] - 1 }]
-  if { [lindex $order $last 4] } {
-    for { set index [expr { $last - 1 }] } { $index >= 0 } { incr index -1 } {
-      if { ![lindex $order $index 4] } {
+  if { [lindex $order $last 3] ne "core" || [lindex $order $last 4] } {
+    for { set index [expr { $last - 1 }] } { $index > 0 } { incr index -1 } {
+      if { [lindex $order $index 3] eq "core" && ![lindex $order $index 4] } {
         break
       }
     }
-    if { $index < 0 } {
-      error "scan: chain $chain holds only synchronizer first stages"
+    if { $index <= 0 } {
+      error "scan: chain $chain has no core-tree flop to end on"
     }
     set moved [lindex $order $index]
     set order [concat [lreplace $order $index $index] [list $moved]]
-    puts "scan: chain $chain ends on [[lindex $moved 0] getName] instead of a first stage"
+    puts "scan: chain $chain ends on [[lindex $moved 0] getName] instead of [[lindex $order end-1 0] getName]"
   }
   lappend chains $order
 }

@@ -1,0 +1,111 @@
+# clk_core leaf balancing
+
+# Group the clk_core register and SRAM clock pins by the net that drives them, with the late
+# arrival at the slow corner of each. Lockup latches hold shift data only and are left out.
+proc clock_sink_groups {} {
+  set pins [all_registers -clock_pins]
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
+    lappend pins {*}[get_pins [get_full_name $cell]/clk*]
+  }
+  set groups [dict create]
+  foreach pin $pins {
+    if {[string match sky130_fd_sc_hd__dlxtn* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set names {}
+    foreach clock [get_property $pin clocks] { lappend names [get_name $clock] }
+    if {"clk_core" ni $names} continue
+    dict lappend groups [get_full_name [get_nets -of_objects $pin]] [list [get_property $pin arrival_max_rise] $pin]
+  }
+  return $groups
+}
+
+# Delay each early group toward the late end of the tree. A group that is the whole load of a
+# clock buffer gets the delay cells ahead of that buffer. A group that shares its net with
+# other tree cells first gets its own clkbuf_4 or clkbuf_8 at its centroid. Each round corrects
+# only part of the shortfall, because the cells also load the tree above them.
+set delay_cells {
+  sky130_fd_sc_hd__clkdlybuf4s50_2 0.86
+  sky130_fd_sc_hd__clkdlybuf4s25_2 0.46
+  sky130_fd_sc_hd__clkdlybuf4s18_2 0.31
+  sky130_fd_sc_hd__clkbuf_2 0.16
+}
+set window [expr {1.05 * $::env(PINITE_CLOCK_WINDOW)}]
+set balance_cells 0
+for {set round 0} {$round < 5} {incr round} {
+  estimate_parasitics -placement
+  set groups [clock_sink_groups]
+  set arrivals {}
+  dict for {net members} $groups {
+    foreach member $members { lappend arrivals [lindex $member 0] }
+  }
+  set arrivals [lsort -real $arrivals]
+  if {$round == 0} {
+    set late [lindex $arrivals [expr {int(0.995 * ([llength $arrivals] - 1))}]]
+    set low [expr {$late - $window}]
+    set goal [expr {$late - $window / 3.0}]
+  }
+  puts [format "clock_balance: round %d, late arrival %.3f to %.3f ns, window %.3f to %.3f ns" \
+    $round [lindex $arrivals 0] [lindex $arrivals end] $low $late]
+
+  set added 0
+  dict for {net members} $groups {
+    set sum 0.0
+    foreach member $members { set sum [expr {$sum + [lindex $member 0]}] }
+    set mean [expr {$sum / [llength $members]}]
+    if {$mean >= $low} continue
+    set deficit [expr {0.6 * ($goal - $mean)}]
+    set cells {}
+    while {$deficit > 0.12} {
+      set cell sky130_fd_sc_hd__clkbuf_2
+      set delay 0.16
+      foreach {name value} $delay_cells {
+        if {$value <= $deficit + 0.05} {
+          set cell $name
+          set delay $value
+          break
+        }
+      }
+      lappend cells $cell
+      set deficit [expr {$deficit - $delay}]
+    }
+    if {[llength $cells] == 0} continue
+
+    set leaf_loads {}
+    set tree_loads 0
+    foreach load [get_pins -of_objects [get_nets $net] -filter "direction == input"] {
+      if {[regexp {__(clk|dly|buf|inv|mux|sdlclkp|dlclkp)} [get_property [get_cells -of_objects $load] ref_name]]} {
+        incr tree_loads
+      } else {
+        lappend leaf_loads $load
+      }
+    }
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+    set alone [expr {$tree_loads == 0 && [regexp {__clk(buf|dlybuf)} [get_property $driver ref_name]]}]
+    if {!$alone} {
+      set cells [concat [expr {[llength $leaf_loads] > 6 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_4"}] [lrange $cells 1 end]]
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $leaf_loads {
+        lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set location [list [expr {$sum_x / [llength $leaf_loads] / 1000.0}] [expr {$sum_y / [llength $leaf_loads] / 1000.0}]]
+    }
+    foreach cell $cells {
+      if {$alone} {
+        set target [get_pins -of_objects $driver -filter "direction == input"]
+        insert_buffer -buffer_cell $cell -load_pins $target -buffer_name clk_core_balance_$balance_cells
+      } else {
+        insert_buffer -buffer_cell $cell -load_pins $leaf_loads -net $net -buffer_name clk_core_balance_$balance_cells -location $location
+        set target [lindex $leaf_loads 0]
+        set alone 1
+      }
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $target] -filter "direction == output"]]
+      incr balance_cells
+      incr added
+    }
+  }
+  puts "clock_balance: round $round added $added cells"
+  if {$added == 0} break
+}
+puts "clock_balance: $balance_cells cells in the clk_core tree"
