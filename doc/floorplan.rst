@@ -6,8 +6,8 @@ decoder links on the east edge and the register port on the north edge. The
 floorplan hooks in ``flow/scripts`` derive every size below from the
 synthesized netlist, the core's corners and the macros' LEF sizes, which they
 find by query. The figures in this document come from the run ``base`` that
-placed the ``TAPS`` = 2 netlist of commit ``d7f9ae1`` with the flow of commit
-``3f99cec``, whose floorplan stage is logged in
+synthesized and placed the ``TAPS`` = 2 netlist with the flow of commit
+``aafba42``, whose floorplan stage is logged in
 ``build/flow/logs/sky130hd/pinite_teq/base/2_1_floorplan.log``.
 
 Core size
@@ -26,22 +26,22 @@ whole rows (2.72 um), and leaves a margin of 22 sites and 4 rows (10.12 um and
    * - Quantity
      - Value
    * - standard-cell area at synthesis
-     - 1,118,499 um2 (212,256 cells)
+     - 811,907 um2 (130,816 cells)
    * - macro area (nine 683.10 x 416.54 um, one 479.78 x 397.50 um)
      - 2,751,559 um2
    * - core area at 46%
-     - 8,413,170 um2 before rounding
+     - 7,746,665 um2 before rounding
    * - core
-     - 3,668.96 x 2,295.68 um (aspect 1.598)
+     - 3,520.84 x 2,203.20 um (aspect 1.598)
    * - die
-     - 3,689.20 x 2,317.44 um
+     - 3,541.08 x 2,224.96 um
    * - utilization at the floorplan
-     - 45.95%
+     - 45.94%
 
 The planned 38,000 cells would have given a core of 3.34 by 2.09 mm. The
-synthesized netlist is 5.6 times that count and 2.5 times that cell area
-(see ``runs/cell_count.rst``), so the core is 10% wider and higher than
-planned.
+synthesized netlist is 3.4 times that count and 1.8 times that cell area
+(see ``runs/cell_count.rst`` and ``runs/synthesis_settings.rst``), so the core
+is 5% wider and higher than planned.
 
 Regions
 -------
@@ -73,22 +73,22 @@ channels take the rest of the height.
      - x 903.44 to 1,586.54 um
      -
    * - row 0 (branch 0, R0, pins south)
-     - y 1,888.86 to 2,305.40 um
-     - 1.16 um below the core top
+     - y 1,792.26 to 2,208.80 um
+     - 5.28 um below the core top
    * - pin channel of rows 0 and 1
-     - 280.4 um
+     - 232.1 um
      - what the core height leaves, halved
    * - row 1 (branch 1, MX, pins north)
-     - y 1,191.96 to 1,608.50 um
+     - y 1,143.66 to 1,560.20 um
      -
    * - gap of rows 1 and 2 (port 1, tied off)
      - 66.5 um
      - at least 60 um
    * - row 2 (branch 2, R0, pins south)
-     - y 708.96 to 1,125.50 um
+     - y 660.66 to 1,077.20 um
      -
    * - pin channel of rows 2 and 3
-     - 280.4 um
+     - 232.1 um
      -
    * - row 3 (branch 3, MX, pins north)
      - y 12.06 to 428.60 um
@@ -97,10 +97,10 @@ channels take the rest of the height.
      - x 1,586.5 um to the east edge
      - logic, placed freely
    * - soft-symbol macro (MX, read port south)
-     - x 2,915.94, y 1,806.06 um
+     - x 2,767.82, y 1,716.36 um
      - 80 um from the north and east core edges
    * - channel-state macro (R0, read port north)
-     - x 3,119.26, y 93.20 um
+     - x 2,971.14, y 93.20 um
      - 80 um from the south and east core edges
 
 Every macro has a hard placement keep-out of 4 um on each side, and the rows

@@ -111,7 +111,9 @@ The script reads the database, the functional constraints with the tree
 marked as built, and the SPEF if one is given, or else estimates parasitics
 from placement after the clocks are propagated (clock nets are left out of
 the estimate while clocks are ideal). The sinks are the clock pins of every
-register and the ``clk0`` and ``clk1`` pins of all ten SRAMs. Each sink's
+register and the ``clk0`` and ``clk1`` pins of all ten SRAMs. The scan
+lockup latches are counted and left out, because each one holds shift data
+between two trees and is open while its clock is low. Each sink's
 arrival is taken midway between its early and late arrival, so that the
 symmetric 5% derate does not count as skew. The script prints, for every
 clock, the number of sinks, the smallest, largest and mean arrival and the

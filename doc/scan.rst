@@ -73,10 +73,17 @@ tree is priced as 1 mm of wire in this step, so it never adds a lockup. On the
 ``TAPS`` = 2 placement it cut the flop-to-flop wiring from 170 mm to 134 mm. A
 window of 200 flops gave 132 mm in twice the time.
 
-A chain must not end on the first stage of a synchronizer, which is a flop
-named ``first_stage`` in a ``sync_2ff``, ``reset_sync`` or
-``reset_level_sync`` instance. If a chain would end on one, the nearest earlier
-flop that is not a first stage is moved to the end.
+Every chain starts and ends on a flop of the ``clk_core`` tree. The scan
+ports are timed against ``clk_core`` in both modes, and a lane-domain flop at
+either end would face a scan port across an asynchronous crossing in
+``func`` and the lane tree's extra insertion delay in ``shift``. If the curve
+cuts a chain inside a lane or register domain, the nearest ``clk_core`` flop
+is moved to that end.
+
+A chain must not end on the first stage of a synchronizer either, which is a
+flop named ``first_stage`` in a ``sync_2ff``, ``reset_sync`` or
+``reset_level_sync`` instance. The flop moved to the end is therefore the
+nearest earlier ``clk_core`` flop that is not a first stage.
 
 Connections
 -----------

@@ -795,6 +795,16 @@ both measured at every register and macro clock pin. The port budgets count
 from the mean clock arrival at the port registers, and this matches the
 decoder's register clock only while the two trees are balanced.
 
+The tree is built in three steps. The SRAM clock pins and the clock muxes'
+test inputs are taken off ``clk_core`` while the tree builder runs, so that
+its macro tree carries only the four branch clock gates, and each pin is then
+hung on the nearest register leaf. A ``clkbuf_16`` beside the south pin
+drives the trunk. Finally every group of sinks that arrives more than 0.40 ns
+before the late end of the tree gets delay cells ahead of its leaf buffer
+(``flow/scripts/clock_balance.tcl``). The balancing only adds delay, so the
+insertion delay is set by the builder's register tree, which at this core
+size has seven levels of ``clkbuf_16``.
+
 Each lane clock drives a small tree in the lane strip with insertion delay at
 most 3.0 ns and skew at most 0.5 ns, which the lane receivers' budget assumes.
 The register clock tree has no insertion or skew target of its own.
