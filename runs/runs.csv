@@ -16,7 +16,11 @@ base (TAPS 2),3f99cec,placement (3_place.odb),-0.57,-3.61,0.43,,,8422758,212256
 base (TAPS 2) clock tree,7aee29c,clock tree and shift hold repair (4_cts.odb),-13.87,-27.32,0.03,,,8422758,212256
 base (TAPS 2) global route,7aee29c,global route with antenna repair (5_1_grt.odb),-4.92,-10.68,-7.28,0,,8422758,212256
 base (TAPS 2) detailed route,7aee29c,detailed route stopped in iteration 2 (no database),,,,,55397,8422758,212256
-bn (-noabc -booth),d664b9b,placement (3_place.odb),-0.88,-3.70,0.42,,,8126813,173960
-ba (-booth),d664b9b,placement (3_place.odb),-1.02,-33.41,0.42,,,7757115,130816
-bt (-booth -arith_tree),d664b9b,placement (3_place.odb),-1.07,-29.93,0.45,,,7757115,130498
-ctstest (ba placement) clock tree,d664b9b,clock tree with leaf balancing (4_1_cts.odb),-0.08,-0.14,0.05,,,7757115,
+bn (-noabc -booth),aafba42,placement (3_place.odb),-0.88,-3.70,0.42,,,8126813,173960
+ba (-booth),aafba42,placement (3_place.odb),-1.02,-33.41,0.42,,,7757115,130816
+bt (-booth -arith_tree),aafba42,placement (3_place.odb),-1.07,-29.93,0.45,,,7757115,130498
+ctstest (ba placement) clock tree,aafba42,clock tree with leaf balancing (4_1_cts.odb),-0.08,-0.14,0.05,,,7757115,
+base (TAPS 2 Booth),aafba42,placement (3_place.odb),-1.02,-33.41,0.42,,,7757115,130816
+base (TAPS 2 Booth) clock tree,aafba42,clock tree and shift hold repair (4_cts.odb),-0.08,-0.14,0.05,,,7757115,
+base (TAPS 2 Booth) global route,aafba42,global route with antenna repair (5_1_grt.odb),-0.379,-44.3,0.05,0,,7757115,
+bs (-booth ABC speed script),aafba42,placement (3_place.odb),-3.63,-889.13,,,,7958558,117464

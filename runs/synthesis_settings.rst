@@ -133,3 +133,15 @@ such paths. The flow therefore takes ``SYNTH_ARGS = -booth``: 38% fewer cells
 than the committed netlist, so the tree, the repairs and detailed routing
 have less to do, and 126,581 logic cells against the size ceiling of 114,000
 (the miss stays in ``signoff/pending``). ``-arith_tree`` gained nothing here.
+
+One more run, ``bs``, kept ``-booth`` and took ABC's speed script
+(``ABC_AREA = 0``). It gave 117,464 cells, of which 107,965 are logic cells,
+inside the ceiling, but placed at -3.63 ns with 757 endpoints missed. Its
+worst paths are the weighting products and the interference sum of the SIC
+equalizer::
+
+    report_placed: path -3.633 ns u_pass_core/u_branch_3/u_sic_equalizer/equalized_i[3]$_SDFF_PN1_/Q -> u_pass_core/u_branch_3/u_sic_equalizer/weight_ii[29]$_DFF_P_/D
+    report_placed: path -3.505 ns u_pass_core/u_branch_1/u_sic_equalizer/product_common[0]$_DFF_P_/Q -> u_pass_core/u_branch_1/u_sic_equalizer/interference_q[29]$_DFF_P_/D
+
+That is 27% of the period, more than repair recovers, so the flow stays with
+the area script.
