@@ -2,10 +2,13 @@ include = "signoff/pinite_teq.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/sky130hd/pinite_teq/base/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/pinite_teq/base/6_final.odb"
-gds = "build/flow/results/sky130hd/pinite_teq/base/6_final.gds"
+synth = "build/flow/results/sky130hd/pinite_teq/$variant/1_2_yosys.v"
+odb = "build/flow/results/sky130hd/pinite_teq/$variant/6_final.odb"
+gds = "build/flow/results/sky130hd/pinite_teq/$variant/6_final.gds"
 
 # Modes
 [[mode]]

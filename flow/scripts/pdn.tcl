@@ -18,8 +18,8 @@ add_pdn_stripe -grid core_grid -layer met5 -width 1.6 -pitch 27.2 -offset 13.6
 add_pdn_connect -grid core_grid -layers {met1 met4}
 add_pdn_connect -grid core_grid -layers {met4 met5}
 
-# Join every SRAM's met4 supply pins to the met5 straps that cross it
+# Join every SRAM's met4 supply pins to the core's met5 straps that cross it. Straps of the
+# macro grid's own would stop at the SRAM's rings, short of the core straps beyond the halo.
 define_pdn_grid -name sram_grid -voltage_domains CORE -macro -cells {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} \
   -halo {2.0 2.0 2.0 2.0} -grid_over_boundary
-add_pdn_stripe -grid sram_grid -layer met5 -width 1.6 -pitch 27.2 -offset 13.6
 add_pdn_connect -grid sram_grid -layers {met4 met5}
