@@ -24,3 +24,4 @@ base (TAPS 2 Booth),aafba42,placement (3_place.odb),-1.02,-33.41,0.42,,,7757115,
 base (TAPS 2 Booth) clock tree,aafba42,clock tree and shift hold repair (4_cts.odb),-0.08,-0.14,0.05,,,7757115,
 base (TAPS 2 Booth) global route,aafba42,global route with antenna repair (5_1_grt.odb),-0.379,-44.3,0.05,0,,7757115,
 bs (-booth ABC speed script),aafba42,placement (3_place.odb),-3.63,-889.13,,,,7958558,117464
+grid1 (TAPS 2 Booth) detailed route,aafba42,detailed route and antenna repair (5_route.odb); SRAM VDD pins off the grid,,,,0,0,7757115,
