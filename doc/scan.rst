@@ -80,6 +80,12 @@ either end would face a scan port across an asynchronous crossing in
 cuts a chain inside a lane or register domain, the nearest ``clk_core`` flop
 is moved to that end.
 
+The first stage of every synchronizer is followed on its chain by its own
+second stage, so that in both modes it drives one flop and nothing else, and
+never a lockup latch. The stitching hook moves each second stage behind its
+first stage after ordering and again after shortening each chain, and never
+cuts a chain between the two.
+
 A chain must not end on the first stage of a synchronizer either, which is a
 flop named ``first_stage`` in a ``sync_2ff``, ``reset_sync`` or
 ``reset_level_sync`` instance. The flop moved to the end is therefore the

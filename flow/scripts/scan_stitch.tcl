@@ -115,6 +115,33 @@ proc scan_untangle { order window } {
   return $order
 }
 
+# Move each second stage of a synchronizer right behind its first stage
+proc scan_pair { order } {
+  set records [dict create]
+  foreach record $order {
+    dict set records [[lindex $record 0] getName] $record
+  }
+  set paired {}
+  foreach record $order {
+    set name [[lindex $record 0] getName]
+    if {[dict exists $::scan_seconds $name] && [dict exists $records [dict get $::scan_seconds $name]]} continue
+    lappend paired $record
+    if {[dict exists $::scan_second_of $name] && [dict exists $records [dict get $::scan_second_of $name]]} {
+      lappend paired [dict get $records [dict get $::scan_second_of $name]]
+    }
+  }
+  if {[llength $paired] != [llength $order]} {
+    error "scan: pairing synchronizer stages lost flops ([llength $paired] of [llength $order])"
+  }
+  return $paired
+}
+
+# Tell whether a flop is one of a pair of synchronizer stages
+proc scan_in_pair { record } {
+  set name [[lindex $record 0] getName]
+  expr {[dict exists $::scan_second_of $name] || [dict exists $::scan_seconds $name]}
+}
+
 set scan_started [clock seconds]
 set block [ord::get_db_block]
 set micron [$block getDbUnitsPerMicron]
@@ -214,6 +241,34 @@ set keyed [lsort -index 1 $keyed]
 set keyed [lsort -integer -index 0 $keyed]
 set order_all [lmap item $keyed { lindex $item 3 }]
 
+# Follow each synchronizer's first stage with its own second stage, so that the first stage
+# drives one flop and nothing else, and never a lockup latch
+set base_names [dict create]
+foreach record $order_all {
+  set name [[lindex $record 0] getName]
+  dict set base_names [lindex [split $name "\$"] 0] $name
+}
+set ::scan_second_of [dict create]
+foreach record $order_all {
+  if {![lindex $record 4]} continue
+  set name [[lindex $record 0] getName]
+  if {![regexp {^(.*)first_stage(\\?\[\d+\\?\])?(\$.*)?$} $name -> prefix bit suffix]} {
+    error "scan: cannot read the synchronizer stage name $name"
+  }
+  foreach candidate [list "${prefix}q$bit" "${prefix}second_stage$bit"] {
+    if {[dict exists $base_names $candidate]} {
+      dict set ::scan_second_of $name [dict get $base_names $candidate]
+    }
+  }
+  if {![dict exists $::scan_second_of $name]} {
+    error "scan: no second stage found for $name"
+  }
+}
+set ::scan_seconds [dict create]
+dict for {first second} $::scan_second_of { dict set ::scan_seconds $second $first }
+set order_all [scan_pair $order_all]
+puts "scan: [dict size $::scan_second_of] synchronizer first stages followed by their second stage"
+
 # Cut the curve into chains of equal length
 set total [llength $order_all]
 set base [expr { $total / $chain_count }]
@@ -222,12 +277,23 @@ set chains {}
 set start 0
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set length [expr { $base + ($chain < $extra ? 1 : 0) }]
-  set order [scan_untangle [lrange $order_all $start [expr { $start + $length - 1 }]] 60]
+  if {$chain == $chain_count - 1} {
+    set length [expr { $total - $start }]
+  } elseif {[lindex $order_all [expr { $start + $length - 1 }] 4]} {
+    incr length
+  }
+  set order [scan_pair [scan_untangle [lrange $order_all $start [expr { $start + $length - 1 }]] 60]]
   incr start $length
 
   # Start the chain on a core-tree flop, so that scan_in times against clk_core in both modes
   if { [lindex $order 0 3] ne "core" } {
-    set index [lsearch -exact -index 3 $order core]
+    set index -1
+    for { set candidate 0 } { $candidate < [llength $order] } { incr candidate } {
+      if { [lindex $order $candidate 3] eq "core" && ![scan_in_pair [lindex $order $candidate]] } {
+        set index $candidate
+        break
+      }
+    }
     if { $index < 0 } {
       error "scan: chain $chain holds no core-tree flop"
     }
@@ -240,7 +306,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set last [expr { [llength $order] - 1 }]
   if { [lindex $order $last 3] ne "core" || [lindex $order $last 4] } {
     for { set index [expr { $last - 1 }] } { $index > 0 } { incr index -1 } {
-      if { [lindex $order $index 3] eq "core" && ![lindex $order $index 4] } {
+      if { [lindex $order $index 3] eq "core" && ![scan_in_pair [lindex $order $index]] } {
         break
       }
     }
