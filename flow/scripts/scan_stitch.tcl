@@ -401,7 +401,16 @@ foreach order $chains {
     }
     set net $input
   }
-  $out_port connect $previous_net
+
+  # Drive scan_out from a buffer of its own, so that the port never shares the flop's output net
+  set out_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] "scan_out_buffer_$chain"]
+  set out_net [odb::dbNet_create $block "scan_out_net_$chain"]
+  [$out_buffer findITerm A] connect $previous_net
+  [$out_buffer findITerm X] connect $out_net
+  $out_port connect $out_net
+  set port_box [[lindex [$out_port getBPins] 0] getBBox]
+  $out_buffer setLocation [$port_box xMin] [[$block getCoreArea] yMin]
+  $out_buffer setPlacementStatus PLACED
 
   incr lockup_total [llength $lockups]
   lappend report_lines [list $chain [llength $order] [llength $lockups] \
