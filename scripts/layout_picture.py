@@ -17,6 +17,15 @@ view = pya.LayoutView()
 view.load_layout(args.gds, True)
 view.load_layer_props(args.layers)
 view.max_hier()
+
+# Show the routing layers only (li1 and met1 to met5 drawing), so the wells and the
+# boundary layers don't cover the picture
+shown = {(67, 20), (68, 20), (69, 20), (70, 20), (71, 20), (72, 20)}
+layer = view.begin_layers()
+while not layer.at_end():
+    node = layer.current()
+    node.visible = (node.source_layer, node.source_datatype) in shown
+    layer.next()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.zoom_fit()
