@@ -103,8 +103,9 @@ or run that covers it. Runs are named as the testbench names them
      - serious
      - The ``clk_core`` insertion is built to 3.2 to 3.5 ns at the slow
        corner, padded at the root if needed, with at most 0.6 ns of skew.
-     - clock-tree report at both corners (``make clock-report``), not yet
-       run on a database with a clock tree
+     - clock-tree report at both corners (``make clock-report``): on the
+       routed run ``grid1`` the skew is 0.51 ns, and the mean insertion of
+       4.06 ns misses the window (open in ``signoff/pending``)
    * - DR-11
      - A block in which every lane is zero gives zero energy, and the zero
        taps that it stores keep every later block at zero.

@@ -293,28 +293,31 @@ on every other flop and a ``sky130_fd_sc_hd__dlxtn_1`` lockup latch in chain
 Results on the current design
 -----------------------------
 
+``make own-checks FLOW_VARIANT=grid1`` ran every script on the routed
+database of run ``grid1`` (flow of commit ``aafba42``) with the flow's
+extracted parasitics (``6_final.spef``).
+
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Result
    * - ``reset-xcheck``
-     - passes at commit ``c2899ca``: 5,000 core and 3,333 register cycles
-       after release without an unknown control output (its decoder stand-in
-       now queues a stream for every pass, where it first missed passes that
-       began while a stream was being sent)
+     - passes: 5,000 core and 3,333 register cycles after release without
+       an unknown control output
    * - ``clock-report``
-     - fails: no database after clock tree synthesis yet
+     - fails at ``ss_100C_1v60``: ``clk_core`` mean insertion 4.06 ns
+       (3.81 to 4.31 ns, skew 0.51 ns) against 3.2 to 3.5 ns. Lane clocks
+       at most 1.83 ns with skew at most 0.073 ns. Largest clock-tree slew
+       0.77 ns. Passes at ``ff_n40C_1v95`` (1.63 ns mean, 0.20 ns skew)
    * - ``gray-skew``
-     - fails: no database after clock tree synthesis yet
+     - passes: worst bus 0.95 ns at ``ss_100C_1v60`` and 0.30 ns at
+       ``ff_n40C_1v95``
    * - ``elastic-figures``
-     - passes at commit ``c2899ca``: no overflow on any lane at +200 and
-       -200 ppm, high-water fill 1, ``RING_MIN_SPARE`` 302, block period 801
-       and 799 cycles
+     - passes: no overflow on any lane at +200 and -200 ppm, high-water
+       fill 1, ``RING_MIN_SPARE`` 302, block period 801 and 799 cycles
    * - ``scan-shift``
-     - fails: ``no scan chain found on scan_outN (constant 0)`` on all 16
-       chains of the netlist written from ``3_place.odb``, whose chains are
-       not stitched yet
+     - passes: the 0011 pattern shifts through all 16 chains of ``6_final.v`` (8,124 flops)
 
 On the placed database, with bare clock nets, both timing scripts found every
 pin that they look for: 2,462 register and SRAM clock pins (1,550 on

@@ -25,3 +25,4 @@ base (TAPS 2 Booth) clock tree,aafba42,clock tree and shift hold repair (4_cts.o
 base (TAPS 2 Booth) global route,aafba42,global route with antenna repair (5_1_grt.odb),-0.379,-44.3,0.05,0,,7757115,
 bs (-booth ABC speed script),aafba42,placement (3_place.odb),-3.63,-889.13,,,,7958558,117464
 grid1 (TAPS 2 Booth) detailed route,aafba42,detailed route and antenna repair (5_route.odb); SRAM VDD pins off the grid,,,,0,0,7757115,
+grid1 (TAPS 2 Booth) sign-off,e4c8882,whole sign-off on 6_final.gds (SIGNOFF FAIL),-0.622,-3.07,0.049,0,0,7757115,130816
