@@ -104,7 +104,7 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=qpsk",
+      "+test=assembler",
       "+test=qam16",
       "+test=workload",
       "+test=workload_slow",

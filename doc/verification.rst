@@ -343,24 +343,81 @@ lists the five that no run catches, with the reason.
 Known weaknesses
 ----------------
 
-These were found by reading the RTL against the specification. No run
-shows them, and the design keeps them for now.
+Three block-assembler cases were first found by reading the RTL against the
+specification. The run ``+test=assembler`` (generator
+``tb/assembler_vectors.py``) now drives each of them, one in each segment
+between core resets, and checks the outcome that the specification requires.
+Before each core reset the testbench reads ``BLOCKS_DONE``, ``PASSES_DONE``,
+``FALLBACK_PASSES``, ``DESKEW_ERRORS``, ``FRAMING_ERRORS`` and
+``RING_OVERFLOWS`` and compares them with the model for that segment. The
+last segment ends with the usual end-of-run checks. The run starts with six
+blocks of QPSK traffic at skews 0, 7, 15 and 24, which replace the former
+``+test=qpsk`` run, because the ``bench`` check of ``signoff`` takes at most
+twelve runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case (segment, step)
+     - Stimulus
+     - Required outcome
+   * - a second marker on a branch of the open block at a spacing of exactly
+       256 while ``f`` has stalled (0, ``step 601``)
+     - lane 0 (``f``) writes 10 words of a block and is silent for the rest of
+       it and all of the next; lanes 1 to 3 go on
+     - lane 1's next marker is a framing error that discards the open block
+       and opens the next one, which ends as a deskew error without lane 0;
+       lane 0's next marker is a second framing error (``DESKEW_ERRORS`` 1,
+       ``FRAMING_ERRORS`` 2), and the following blocks go through
+   * - a block that closes while all four entries of the assembler's table
+       hold filling blocks (1, ``step 602``)
+     - twice, lane 0 stalls for 300 words after symbol 4 while the other lanes
+       write the whole block and then wait 300 words before their next
+       marker; after each of the two stalled blocks a lane stops in mid-block
+       (lane 3, then lane 2) and the host drops its branch
+     - each stalled block is ready once lane 0 writes its symbol 255, because
+       every other branch has already written its own; the two blocks cut in
+       mid-block wait, and the three later blocks on branches 0 and 1 go
+       through with correct LLRs, without any count
+   * - a lane that stops in mid-block and resumes without a reset after the
+       other branches have written over the block's start (2, ``step 603``)
+     - lane 3 stops after symbol 127, the host drops branch 3, lanes 0 to 2
+       write five more blocks (1,280 words, past the block's start in their
+       rings), then lane 3 sends its remaining 128 words
+     - the block completes and runs its passes, and ``RING_OVERFLOWS``
+       counts it once; its LLR words are not compared (flag 3 of the pass
+       record), since the ring no longer holds its samples, and it is the
+       last block, so no later first pass inherits its taps
+
+Results of ``+test=assembler`` (Verilator 5.046, direct build of the sources
+in ``build/h1``):
 
 .. list-table::
    :header-rows: 1
 
    * - Case
-     - What happens
-   * - a second marker on a branch of the open block, at a spacing of exactly
-       256, while the first branch ``f`` has stalled
-     - The marker is ignored instead of being counted as a framing error,
-       because the framing test looks only at the spacing. The window stays
-       open until ``f`` delivers its symbol 32.
-   * - an open block that closes while all four entries of the assembler's
-       table hold filling blocks
-     - The closing block is dropped without a count. This needs ``f`` to
-       stall for a whole block while the other lanes go on.
-   * - a lane that stops in mid-block and later resumes without a reset
-     - The block completes with the samples that the ring still holds for
-       the other branches, which may have been overwritten, and nothing
-       measures that.
+     - RTL of ``cb636c1`` (frozen)
+     - Block assembler under repair (working copy)
+   * - a
+     - fails: ``DESKEW_ERRORS`` reads 0 and ``FRAMING_ERRORS`` 1, because
+       the second marker is ignored and the window stays open until lane 0
+       returns
+     - passes
+   * - b
+     - fails: neither stalled block comes out and the three later blocks
+       are lost without a count (``BLOCKS_DONE`` 2 of 7)
+     - fails: the same blocks are missing, and the three lost blocks are
+       now counted in ``RING_OVERFLOWS`` (3)
+   * - c
+     - fails: ``RING_OVERFLOWS`` reads 0 instead of 1
+     - passes
+
+Case b shows a further fault. A branch that writes its symbol 255 while the
+window is still open (because ``f`` has stalled) stays pending in the table
+entry that the block takes when it closes, so the block waits for that
+branch's next 256 words, or forever when the lane stops at the block end.
+Each of the two stalled blocks therefore holds an entry that it should have
+freed, and with the two blocks cut in mid-block the table fills. The count of
+a lost block is right, but the stalled blocks must become ready, so the run
+stays in the bench as a listed miss (``tb/pending``) until the assembler
+clears a branch that has completed before its block enters the table.

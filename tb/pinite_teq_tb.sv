@@ -500,7 +500,9 @@ module pinite_teq_tb;
     base = record_base[current];
     expected = pass_mem[base + 2 + word_index];
     if (dump_words) $display("WORD %0d %0d %08h %08h", current, word_index, llr_data, expected);
-    if (llr_data !== expected) begin
+    // Flag 3 marks a pass over samples that the ring no longer holds, whose
+    // words are not predicted
+    if (llr_data !== expected && !(record_flags(current) & 8)) begin
       pass_errors++;
       fail_word($sformatf("record %0d block %0d pass %0d symbol %0d: expected %08h, got %08h",
                      current, header_block(current), header_pass(current), word_index, expected, llr_data));
