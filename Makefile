@@ -106,7 +106,7 @@ flow: views
 
 signoff: flow
 	$(SIGNOFF) run $(CONFIG) --out build/signoff-full
-	$(MAKE) own-checks
+	$(MAKE) own-checks OWN_CHECKS_FINAL=1
 
 # Trial synthesis at each tap count, with the package copied and changed in the build folder
 synth-taps:

@@ -48,9 +48,12 @@ export ABC_AREA = 1
 export ADDER_MAP_FILE =
 
 # Floorplan
+# Die outline of RTL freeze, which 46% utilization gave the frozen netlist at an aspect ratio of 1.6
+export PINITE_DIE_WIDTH = 3541.08
+export PINITE_DIE_HEIGHT = 2224.96
 export PINITE_UTILIZATION = 46
 export PINITE_ASPECT = 1.6
-# ORFS needs a first floorplan from these; floorplan.tcl then sizes the core on the site and row grid.
+# ORFS needs a first floorplan from these; floorplan.tcl then sets the outline above.
 export CORE_UTILIZATION = $(PINITE_UTILIZATION)
 export CORE_ASPECT_RATIO = 0.625
 export CORE_MARGIN = 10

@@ -52,6 +52,8 @@ package = (root / "rtl/pinite_teq_pkg.sv").read_text()
 expected = {
     "utilization": 46.0,
     "aspect": 1.6,
+    "die_width": 3541.08,
+    "die_height": 2224.96,
     "chains": 16,
     "min_layer": "met1",
     "max_layer": "met5",
@@ -73,7 +75,16 @@ core_lx, core_ly, core_ux, core_uy = (core.xMin() / dbu, core.yMin() / dbu, core
 core_width = core_ux - core_lx
 core_height = core_uy - core_ly
 
-# Check the outline
+# Check the outline against the outline of RTL freeze
+die_width = (die.xMax() - die.xMin()) / dbu
+die_height = (die.yMax() - die.yMin()) / dbu
+report(abs(die_width - expected["die_width"]) < 0.005 and abs(die_height - expected["die_height"]) < 0.005,
+       "die outline", f"{die_width:.2f} x {die_height:.2f} um ({die_width * die_height:.0f} um2), "
+       f"expected {expected['die_width']:.2f} x {expected['die_height']:.2f} um")
+for name in ("die_width", "die_height"):
+    setting = flow.get("PINITE_" + name.upper())
+    report(setting is not None and abs(float(setting) - expected[name]) < 0.005, f"{name.replace('_', ' ')} setting",
+           f"PINITE_{name.upper()} = {setting}")
 aspect = core_width / core_height
 report(abs(aspect - expected["aspect"]) <= 0.01, "aspect ratio", f"{aspect:.3f}, expected {expected['aspect']}")
 

@@ -12,9 +12,16 @@ PDK_ROOT ?= /opt/pdk
 PYTHON ?= python3
 OPENROAD ?= openroad
 
-# Latest database with a clock tree, and its parasitics once routed
+# Latest database with a clock tree, and its parasitics once routed. With OWN_CHECKS_FINAL = 1
+# (make signoff) only the final routed database and its extracted parasitics are accepted.
+OWN_CHECKS_FINAL ?= 0
+ifeq ($(OWN_CHECKS_FINAL),1)
+OWN_CHECKS_ODB ?= $(wildcard $(OWN_CHECKS_RESULTS)/6_final.odb)
+OWN_CHECKS_SPEF ?= $(wildcard $(OWN_CHECKS_RESULTS)/6_final.spef)
+else
 OWN_CHECKS_ODB ?= $(firstword $(wildcard $(addprefix $(OWN_CHECKS_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb)))
 OWN_CHECKS_SPEF ?= $(if $(findstring 6_final.odb,$(OWN_CHECKS_ODB)),$(wildcard $(OWN_CHECKS_RESULTS)/6_final.spef))
+endif
 
 OWN_CHECKS_TIMING_ENV = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
   PINITE_ODB=$(OWN_CHECKS_ODB) PINITE_SPEF=$(OWN_CHECKS_SPEF) \
@@ -40,6 +47,9 @@ reset-xcheck:
 clock-report gray-skew:
 	@if [ -z "$(OWN_CHECKS_ODB)" ]; then \
 	  echo "$@: FAIL: no database with a clock tree in $(OWN_CHECKS_RESULTS)"; exit 1; fi
+	@if [ "$(OWN_CHECKS_FINAL)" = 1 ] && [ -z "$(OWN_CHECKS_SPEF)" ]; then \
+	  echo "$@: FAIL: no extracted parasitics (6_final.spef) in $(OWN_CHECKS_RESULTS)"; exit 1; fi
+	@echo "$@: database $(OWN_CHECKS_ODB), parasitics $(or $(OWN_CHECKS_SPEF),placement estimate)"
 	@mkdir -p $(OWN_CHECKS_OUT)/clock
 	@failed=0; \
 	for corner in slow fast; do \

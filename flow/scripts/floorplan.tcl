@@ -16,21 +16,23 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core from the utilization at the planned aspect ratio
-set utilization [expr {$::env(PINITE_UTILIZATION) / 100.0}]
-set aspect $::env(PINITE_ASPECT)
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+# Take the die outline of RTL freeze, so that a late netlist change cannot move it
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [::plan::microns [$site getWidth]]
 set row_height [::plan::microns [$site getHeight]]
-set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+set die_width $::env(PINITE_DIE_WIDTH)
+set die_height $::env(PINITE_DIE_HEIGHT)
 
 # Leave a margin of about 10 um for the pins
 set margin_x [expr {22 * $site_width}]
 set margin_y [expr {4 * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+foreach {size step name} [list $core_width $site_width "core width" $core_height $row_height "core height"] {
+  if {abs($size / $step - round($size / $step)) > 1e-6} {
+    error "floorplan: $name $size um is off the site grid"
+  }
+}
 initialize_floorplan -site $::env(PLACE_SITE) \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
