@@ -111,7 +111,7 @@
       "+test=throughput",
       "+test=resets",
       "+test=reset_sweep",
-      "+test=registers",
+      "+test=registers +capture",
       "+test=stop",
       "+test=config",
       "+test=lanes",

@@ -548,11 +548,15 @@ a marker is missing when the window closes, the block is discarded and
 counted as a deskew error. While ``f`` writes no words the window stays open,
 and a reset of lane ``f`` discards the open block.
 
-A second marker on a branch of the open block before the window closes, or a
-marker on any branch whose previous marker lies a distance other than 256
-symbols back, is counted as a framing error and discards the blocks that
-contain that branch and have not completed on it. The open block is
-discarded even when that branch has not yet delivered its marker to it.
+A marker on any branch whose previous marker lies a distance other than 256
+symbols back is counted as a framing error. So is a second marker on a branch
+that has already delivered its marker to the open block, whatever its
+spacing. This happens when ``f`` stalls while that branch goes on. A second
+marker written in the same cycle as the symbol of ``f`` that closes the
+window counts too, and the block is then discarded instead of closing. A
+framing error discards the blocks that contain that branch and have not
+completed on it. The open block is discarded even when that branch has not
+yet delivered its marker to it.
 ``FRAMING_ERRORS`` counts every such marker, up to four in one cycle. The
 first marker on a branch after a reset of that lane or of the core has no
 previous marker and is not checked.
@@ -562,13 +566,34 @@ in the same cycle can open the next block in that cycle. Markers that
 complete a block closing on time in that cycle belong to it and open nothing.
 
 After its window a block fills until every branch in its mask has written its
-symbol 255, and it is then ready. The assembler tracks up to four filling
-blocks in a table, each in the lowest free entry, which is enough because a
-branch has at most one block that it has not completed. A block whose lane
-stops in mid-block without a reset is never ready while that lane stays
-silent, and it is counted nowhere. It
-waits until a framing error or a reset of that lane discards it, while later
-blocks whose mask leaves that lane out go through.
+symbol 255, and it is then ready. This includes a branch that writes its
+symbol 255 while the window is still open, or in the cycle in which it
+closes, which it can do while ``f`` stalls.
+
+The assembler tracks up to four filling blocks in a table, each in the lowest
+entry that is free at the start of the cycle in which the window closes. A
+branch has at most one block that it has not completed, and the branches of
+the closing block have none, so at most three entries are taken when a
+window closes and the table never fills. If a closing block found all four
+entries taken, it would be dropped and counted as a ring overflow, and the
+blocks in the table would keep their entries and start addresses.
+
+A block whose lane stops in mid-block without a reset is not ready while
+that lane stays silent. It waits until a framing error or a reset of that
+lane discards it, while later blocks whose mask leaves that lane out go
+through. If the lane resumes, the block completes and becomes ready as usual.
+Meanwhile the other branches of its mask go on writing their rings, and
+1,024 words after its marker a branch overwrites the block's symbol 0 on that
+branch.
+
+Every write on a branch is therefore compared with the start address on that
+branch of the open block, once the branch has delivered its marker to it, and
+of every filling block whose mask contains the branch. A match marks the
+block as overwritten. Writes are compared up to the cycle before the one in
+which the block becomes ready. A marked block that becomes ready and is kept
+goes on to the engine with its damaged samples and counts one ring overflow.
+A marked block that is dropped or discarded is counted only as that drop or
+discard.
 
 A reset of lane ``N`` discards the open block if ``N`` is in its mask or is its
 ``f``, and every filling block that has not completed on branch ``N``. Blocks
@@ -580,14 +605,18 @@ dropped and counted as a ring overflow. If several blocks become ready in the
 same cycle, the one in the lowest table entry is kept, and each other counts
 as a ring overflow.
 
-Ring overflow and ``RING_MIN_SPARE`` are measured at every write, against the
-oldest held block that contains the branch. That block is the one in the
-older slot, then the one in the younger slot, then the ready block. For a
-write at ring address ``a`` the distance is ``(start_b - a) mod 1,024``. A
-distance of 0 is counted as a ring overflow, and ``RING_MIN_SPARE`` keeps the
-smallest distance seen. Writes on a branch that no held block contains are
-not measured. The write itself goes ahead, so the oldest block then finishes
-with damaged samples.
+For the held blocks, ring overflow and ``RING_MIN_SPARE`` are measured at
+every write, against the oldest held block that contains the branch. That
+block is the one in the older slot, then the one in the younger slot, then
+the ready block. For a write at ring address ``a`` the distance is
+``(start_b - a) mod 1,024``. A distance of 0 is counted as a ring overflow,
+and ``RING_MIN_SPARE`` keeps the smallest distance seen. Writes on a branch
+that no held block contains are not measured for ``RING_MIN_SPARE``. The
+write itself goes ahead, so the oldest block then finishes with damaged
+samples.
+
+``RING_OVERFLOWS`` adds up all the ring overflows of this section, each
+counted once, also when several fall in one cycle.
 
 Throughput and occupancy
 ------------------------

@@ -65,6 +65,7 @@ module pinite_teq_tb;
   logic [31:0] reg_rdata;
 
   // Test
+  logic test_mode = 1'b0;
   logic [15:0] scan_out;
 
   initial begin
@@ -112,7 +113,7 @@ module pinite_teq_tb;
     .reg_wdata(reg_wdata),
     .reg_ack(reg_ack),
     .reg_rdata(reg_rdata),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(16'b0),
     .scan_out(scan_out)
@@ -250,6 +251,7 @@ module pinite_teq_tb;
   // released before its first word; word 0 is sampled at the edge at the lane
   // start time plus the lane's phase.
   // A burst replaces a lane's words with non-marker words at its own period
+  bit capture_active = 0;
   int burst_left [4] = '{0, 0, 0, 0};
   real burst_ps [4];
   int burst_sent [4] = '{0, 0, 0, 0};
@@ -279,6 +281,7 @@ module pinite_teq_tb;
 
     task automatic drive_word(input int position);
       logic [23:0] word;
+      if (capture_active) return;
       word = (position >= 0 && position < lane_entries) ? lane_mem[position][g * 24 +: 24] : 24'b0;
       if (burst_left[g] > 0) begin
         word = {2'b00, 1'b1, 1'b0, 20'(32'h5A000 + burst_sent[g])};
@@ -553,6 +556,7 @@ module pinite_teq_tb;
   localparam int KIND_PERIOD = 8;
   localparam int KIND_FLOOD = 9;
   localparam int KIND_LANE_EXPECT = 10;
+  localparam int KIND_LANE_FILLED = 11;
 
   request_t queue [$];
   logic [31:0] saved [16];
@@ -683,6 +687,13 @@ module pinite_teq_tb;
           fail($sformatf("lane %0d high-water fill %0d is above the 8 entries", request.address - 8'h30,
                          value[11:8]));
       end
+      KIND_LANE_FILLED: begin
+        if (value[7:0] != 0 || value[11:8] == 0)
+          fail($sformatf("LANE_%0d reads %03h in capture, expected a fill and no overflow", request.address - 8'h30,
+                         value[11:0]));
+        else
+          $display("PROGRESS %0t ps LANE_%0d high-water %0d in capture", $time, request.address - 8'h30, value[11:8]);
+      end
       default: ;
     endcase
   endtask
@@ -740,6 +751,33 @@ module pinite_teq_tb;
   always @(negedge reg_rst_n) begin
     #1;
     if (reg_ack === 1'b1) fail("reg_ack stays high after reg_rst_n asserts");
+  end
+
+  // Check the four-phase handshake on both sides at every reg_clk edge
+  logic request_seen = 0;
+  logic acknowledge_seen = 0;
+  logic write_seen = 0;
+  logic [7:0] address_seen = 0;
+  logic [31:0] data_seen = 0;
+  always @(posedge reg_clk) begin
+    if (reg_rst_n) begin
+      assert (!(reg_req && !request_seen && acknowledge_seen))
+        else $error("host raises reg_req while reg_ack is still high");
+      assert (!(request_seen && reg_req && !acknowledge_seen &&
+                (reg_write !== write_seen || reg_addr !== address_seen || reg_wdata !== data_seen)))
+        else $error("host changes the access lines before reg_ack rises");
+      assert (!(reg_ack === 1'b1 && !acknowledge_seen && !request_seen))
+        else $error("reg_ack rises without a request");
+      assert (!(reg_ack === 1'b0 && acknowledge_seen && request_seen))
+        else $error("reg_ack falls while reg_req is still high");
+      assert (reg_ack === 1'b1 || reg_rdata === 32'b0)
+        else $error("reg_rdata %08h while reg_ack is low", reg_rdata);
+    end
+    request_seen <= reg_req;
+    acknowledge_seen <= (reg_ack === 1'b1);
+    write_seen <= reg_write;
+    address_seen <= reg_addr;
+    data_seen <= reg_wdata;
   end
 
   // Resets
@@ -871,9 +909,45 @@ module pinite_teq_tb;
     enqueue(0, 8'h25, 0, KIND_FLOOD, 0, 0);
   endtask
 
+  // Capture session after the run: every reset asserted around the change
+  // of test_mode, then four words on each lane with the lane domains and the
+  // register port on clk_core
+  task automatic run_capture();
+    while (queue.size() != 0 || host_busy) @(posedge reg_clk);
+    $display("PROGRESS %0t ps capture session: resets asserted, test_mode 1", $time);
+    capture_active = 1;
+    lane_valid = 4'b0;
+    lane_marker = 4'b0;
+    set_resets(63, 1'b0);
+    repeat (4) @(posedge clk_core);
+    test_mode = 1'b1;
+    repeat (4) @(posedge clk_core);
+    set_resets(63, 1'b1);
+    repeat (8) @(posedge clk_core);
+
+    // Send one marker and three words on every lane
+    for (int n = 0; n < 4; n++) begin
+      @(negedge clk_core);
+      lane_valid = 4'hF;
+      lane_marker = (n == 0) ? 4'hF : 4'h0;
+      for (int b = 0; b < 4; b++) lane_data[b] = 20'(32'h100 + 4 * n + b);
+    end
+    @(negedge clk_core);
+    lane_valid = 4'b0;
+    lane_marker = 4'b0;
+    repeat (40) @(posedge clk_core);
+
+    // Check that every branch saw its marker
+    enqueue(0, 8'h10, 0, KIND_CHECK, 32'h0000_000F, 32'h0000_000F);
+    for (int b = 0; b < 4; b++) enqueue(0, 8'h30 + 8'(b), 0, KIND_LANE_FILLED, 0, 0);
+    @(posedge reg_clk);
+    while (queue.size() != 0 || host_busy) @(posedge reg_clk);
+  endtask
+
   task automatic finish_run();
     longint largest;
     int intervals;
+    if ($test$plusargs("capture")) run_capture();
     if (run_flags & 2) begin
       largest = 0;
       intervals = 0;
