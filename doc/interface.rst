@@ -272,12 +272,15 @@ only the next block.
      - ``FRAMING_ERRORS``
      - RW
      - 0
-     - markers with a wrong spacing, up to four a cycle, 16 bits
+     - markers with a spacing other than 256, and second markers on a branch
+       of the open block, up to four a cycle, 16 bits
    * - 0x24
      - ``RING_OVERFLOWS``
      - RW
      - 0
-     - 16 bits
+     - ready blocks dropped, writes that reach the start of the oldest held
+       block, and blocks that become ready after a write reached their start,
+       16 bits
    * - 0x25
      - ``APR_ERRORS``
      - RW

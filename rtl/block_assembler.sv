@@ -48,6 +48,7 @@ module block_assembler
   // Marker state of each branch
   logic [BRANCHES-1:0][INDEX_BITS-1:0] symbol_index;
   logic [BRANCHES-1:0]                 marker_event;
+  logic [BRANCHES-1:0]                 repeated;
   logic [BRANCHES-1:0]                 framing;
   logic [BRANCHES-1:0]                 complete;
   logic [BRANCHES-1:0]                 discard;
@@ -59,6 +60,7 @@ module block_assembler
   logic [5:0]                open_count;
   logic [BRANCHES-1:0]       open_marked;
   start_t                    open_start;
+  logic                      open_overwritten;
 
   logic                      open_survives;
   logic [BRANCHES-1:0]       joined;
@@ -72,6 +74,9 @@ module block_assembler
   logic [BRANCHES-1:0]       candidate;
   logic                      open_new;
   logic [1:0]                first_new;
+  logic [BRANCHES-1:0]       finished;
+  logic [BRANCHES-1:0]       open_match;
+  logic                      open_hit;
 
   // Filling blocks
   logic [ENTRIES-1:0]                     fill_valid;
@@ -80,16 +85,25 @@ module block_assembler
   start_t                                 fill_start [ENTRIES];
   logic [ENTRIES-1:0]                     fill_drop;
   logic [ENTRIES-1:0]                     fill_done;
+  logic [ENTRIES-1:0]                     fill_overwritten;
+  logic [ENTRIES-1:0]                     overwrite_hit;
+  logic [ENTRIES-1:0]                     overwrite_stage;
+  start_t                                 entry_start;
+  logic [BRANCHES-1:0]                    start_match;
+  logic [ENTRIES-1:0]                     damaged;
   logic [ENTRIES-1:0][BRANCHES-1:0]       pending_next;
   logic                                   insert;
   logic [1:0]                             insert_entry;
   logic                                   insert_found;
+  logic                                   table_full;
 
   // Ready record
   logic                      new_ready;
   logic [BRANCHES-1:0]       new_ready_mask;
   start_t                    new_ready_start;
+  logic                      new_ready_damaged;
   logic [2:0]                ready_losses;
+  logic [1:0]                assembly_losses;
 
   // Ring spare
   logic                      youngest_slot;
@@ -105,6 +119,7 @@ module block_assembler
   logic [BRANCHES-1:0]       distance_valid;
   logic [BRANCHES-1:0][RING_ADDR_BITS-1:0] distance;
   logic [2:0]                overflow_stage;
+  logic [1:0]                assembly_stage;
   logic [2:0]                framing_count;
   logic [RING_ADDR_BITS-1:0] spare_min;
   logic [2:0]                write_overflows;
@@ -113,7 +128,8 @@ module block_assembler
   always_comb begin
     for (int b = 0; b < BRANCHES; b++) begin
       marker_event[b] = write_event[b] && write_marker[b];
-      framing[b] = marker_event[b] && has_previous_marker[b] && symbol_index[b] != LAST_SYMBOL;
+      repeated[b] = open_valid && open_marked[b];
+      framing[b] = marker_event[b] && has_previous_marker[b] && (symbol_index[b] != LAST_SYMBOL || repeated[b]);
       complete[b] = write_event[b] && !write_marker[b] && has_previous_marker[b] && symbol_index[b] == LAST_SYMBOL - 1'b1;
       discard[b] = framing[b] || !lane_rst_n[b];
     end
@@ -166,6 +182,14 @@ module block_assembler
         first_new = 2'(b);
       end
     end
+
+    // Find branches that passed their symbol 255 or wrapped their ring
+    // while the window was open, which they can do while f stalls
+    for (int b = 0; b < BRANCHES; b++) begin
+      finished[b] = open_marked[b] && (symbol_index[b] >= LAST_SYMBOL || complete[b]);
+      open_match[b] = write_address[b] == open_start[b];
+    end
+    open_hit = open_valid && |(open_marked & write_event & open_match);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -175,6 +199,7 @@ module block_assembler
       open_first <= '0;
       open_count <= '0;
       open_marked <= '0;
+      open_overwritten <= 1'b0;
       applied_mask <= '1;
     end else if (open_new) begin
       open_valid <= 1'b1;
@@ -182,9 +207,11 @@ module block_assembler
       open_first <= first_new;
       open_count <= '0;
       open_marked <= candidate & requested_mask;
+      open_overwritten <= 1'b0;
       applied_mask <= requested_mask;
     end else if (open_stays) begin
       open_marked <= marked_next;
+      open_overwritten <= open_overwritten || open_hit;
       if (write_event[open_first]) begin
         open_count <= open_count + 1'b1;
       end
@@ -210,6 +237,19 @@ module block_assembler
       fill_drop[e] = fill_valid[e] && |(fill_pending[e] & discard);
       fill_done[e] = fill_valid[e] && !fill_drop[e] && pending_next[e] == '0;
     end
+
+    // Mark filling blocks whose start a ring write has reached. The match is
+    // registered first to keep the ring writers' wires out of the ready logic,
+    // so a write in the cycle in which a block becomes ready is not counted.
+    for (int e = 0; e < ENTRIES; e++) begin
+      entry_start = fill_start[e];
+      for (int b = 0; b < BRANCHES; b++) begin
+        start_match[b] = write_address[b] == entry_start[b];
+      end
+      overwrite_hit[e] = fill_valid[e] && |(fill_mask[e] & write_event & start_match);
+      damaged[e] = fill_overwritten[e] || overwrite_stage[e];
+    end
+
     insert = close_ok && open_mask != '0;
     insert_entry = '0;
     insert_found = 1'b0;
@@ -219,6 +259,7 @@ module block_assembler
         insert_found = 1'b1;
       end
     end
+    table_full = insert && !insert_found;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -226,16 +267,21 @@ module block_assembler
       fill_valid <= '0;
       fill_mask <= '0;
       fill_pending <= '0;
+      fill_overwritten <= '0;
+      overwrite_stage <= '0;
     end else begin
+      overwrite_stage <= overwrite_hit;
       for (int e = 0; e < ENTRIES; e++) begin
         if (insert && insert_found && insert_entry == 2'(e)) begin
           fill_valid[e] <= 1'b1;
           fill_mask[e] <= open_mask;
-          fill_pending[e] <= open_mask;
+          fill_pending[e] <= open_mask & ~finished;
+          fill_overwritten[e] <= open_overwritten || open_hit;
         end else if (fill_drop[e] || fill_done[e]) begin
           fill_valid[e] <= 1'b0;
         end else begin
           fill_pending[e] <= pending_next[e];
+          fill_overwritten[e] <= damaged[e];
         end
       end
     end
@@ -243,7 +289,7 @@ module block_assembler
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (insert && insert_entry == 2'(e)) begin
+      if (insert && insert_found && insert_entry == 2'(e)) begin
         fill_start[e] <= start_next;
       end
     end
@@ -255,6 +301,7 @@ module block_assembler
     new_ready = 1'b0;
     new_ready_mask = '0;
     new_ready_start = start_next;
+    new_ready_damaged = 1'b0;
     ready_losses = '0;
     for (int e = ENTRIES - 1; e >= 0; e--) begin
       if (fill_done[e]) begin
@@ -264,12 +311,17 @@ module block_assembler
         new_ready = 1'b1;
         new_ready_mask = fill_mask[e];
         new_ready_start = fill_start[e];
+        new_ready_damaged = damaged[e];
       end
     end
     if (new_ready && ready_valid && !ready_take) begin
       ready_losses = ready_losses + 1'b1;
     end
   end
+
+  // Count a closing block lost to a full table, and a kept block with an
+  // overwritten start, which goes on to the engine
+  assign assembly_losses = 2'(table_full) + 2'(new_ready_damaged);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -372,6 +424,7 @@ module block_assembler
       event_deskew_error <= 1'b0;
       event_framing_errors <= '0;
       overflow_stage <= '0;
+      assembly_stage <= '0;
       event_ring_overflows <= '0;
       spare_valid <= 1'b0;
       spare_distance <= '0;
@@ -379,7 +432,8 @@ module block_assembler
       event_deskew_error <= deskew;
       event_framing_errors <= framing_count;
       overflow_stage <= ready_losses;
-      event_ring_overflows <= 4'(overflow_stage) + 4'(write_overflows);
+      assembly_stage <= assembly_losses;
+      event_ring_overflows <= 4'(overflow_stage) + 4'(assembly_stage) + 4'(write_overflows);
       spare_valid <= |distance_valid;
       spare_distance <= spare_min;
     end
