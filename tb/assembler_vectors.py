@@ -126,7 +126,10 @@ def scenario_assembler():
     s = StallScenario("assembler", 23, skews=(0, 7, 15, 24), watchdog_us=1200)
     s.segment_reads = []
 
-    # Start-up traffic
+    # Start-up traffic, with every fit rejected and a second initial tap of
+    # full scale, so the equalizer saturates both ways in every later pass
+    s.write(0, 0x06, 0xFFFF0001)
+    s.write(0, 0x09, 0x80007FFF)
     for _ in range(6):
         s.block(0)
 
