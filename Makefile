@@ -129,3 +129,4 @@ clean-flow:
 
 # Project checks beside signoff
 include scripts/own_checks.mk
+include flow/handoff.mk
