@@ -93,3 +93,8 @@ name = ["scan_*"]
 modes = ["func"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
+
+# West pin order for the lane receivers, as the floorplan writes it
+[[rebuilt]]
+committed = "doc/generated/pinite_teq_west_pins.csv"
+built = "build/flow/results/sky130hd/pinite_teq/$variant/pinite_teq_west_pins.csv"
