@@ -127,11 +127,15 @@ def scenario_assembler():
     s.segment_reads = []
 
     # Start-up traffic, with every fit rejected and a second initial tap of
-    # full scale, so the equalizer saturates both ways in every later pass
+    # full scale, so the equalizer saturates both ways in every later pass;
+    # branch 0 alone for the first four blocks, so that its clamps decide the
+    # LLRs, then all four
     s.write(0, 0x06, 0xFFFF0001)
     s.write(0, 0x09, 0x80007FFF)
+    s.write(0, 0x03, 0x1)
     for _ in range(6):
         s.block(0)
+    s.write(s.lane0_index(s.blocks[3], 128), 0x03, 0xF)
 
     # Case a: f stops after 10 words, so its window stays open; branch 1's next
     # marker comes at a spacing of 256 while that window is open
