@@ -306,39 +306,68 @@ Mutants
 -------
 
 The ``mutants`` check of ``signoff`` draws 30 mutants over all modules and 20
-in control logic. The runs catch 27 of the 30 and 18 of the 20 (26 and 14 are
-needed), with two of the first draw replaced as proved equivalent. The table
-lists the five that no run catches, with the reason.
+in control logic, and needs 26 and 14 of them caught. FIGURES_PLACEHOLDER
+
+The whole sign-off of run grid1 left six mutants alive. The table gives what
+now answers each of them.
 
 .. list-table::
    :header-rows: 1
 
    * - Mutant
-     - Why no run catches it
-   * - clock mux of lane 3, test clock input stuck at 1
-     - The input is selected only while ``test_mode`` is 1. The functional
-       runs hold ``test_mode`` at 0, as mode ``func`` requires, and the shift
-       of the lane domains from ``clk_core`` is the job of the scan shift
-       simulation.
+     - Answer
+   * - clock mux of lane 3, test clock input (``clk_core`` at pin ``A1``)
+       stuck at 1
+     - caught by run ``registers +capture``. After the run every reset is
+       asserted, ``test_mode`` is set to 1 and the resets are released, so
+       the lane domains and the register port run on ``clk_core`` as in
+       capture. Each lane then sends a marker and three words, and the host
+       reads ``STATUS[3:0]`` (0xF) and a nonzero high-water fill without
+       overflow in every ``LANE_N``. With the mutant built by hand,
+       ``STATUS`` reads 0x87 and ``LANE_3`` shows no fill.
    * - channel-state macro, ``clk0`` inverted
-     - Port 0 then registers each write half a cycle later and performs it
-       half a cycle earlier, with the same address and data. A change shows
-       only if port 1 reads the same word between the two times, and the pass
-       schedule never reads a word of the channel state in the cycle in which
-       it is written, whatever the inputs.
-   * - clock gate, test input (``test_mode``) stuck at 1
-     - The gate stays open, which changes power only.
+     - stands on a proof. Port 0 then registers each write half a cycle late
+       and performs it half a cycle early, which shows only if port 1 reads
+       the same word within one cycle of the write.
+       ``formal/channel_state_access.sby`` proves, for the pass engine alone
+       with every input free after a reset, that no channel-state word is
+       read in the cycle of its write, the cycle before or the cycle after
+       (``abc pdr``, passes in about 90 s). The ``smtbmc`` engine with z3
+       leaves the property undecided at an induction depth of 40, so only the
+       ``abc pdr`` result is claimed. The same harness with a false property
+       (no write ever) fails at step 82. Run it from ``formal/`` with
+       ``sby -f channel_state_access.sby``.
+   * - clock gate of branch 2, test input (``SCE``) stuck at 1
+     - stands on reasoning alone and is still open. The gate then stays open,
+       so branch 2 is clocked in the cycles in which its enable is low. The
+       enable is low only while branch 2 has no pass, tap read or tap write
+       to do, and the runs ``config``, ``lanes`` and ``stop``, which take
+       branch 2 out of the mask and back, show no difference. No port shows
+       the extra clocking, so no bench assertion can, and no proof of the
+       branch unit was attempted. The ``mutants`` check sets such a mutant
+       aside when its analysis finishes, which it did not on this design.
    * - register port, ``!reg_ack`` stuck at 1 in the start condition
-     - The extra start can happen only when a request is high while
-       ``reg_ack`` is still high after the request was dropped, which the
-       handshake forbids. The host tests what is allowed (new lines with the
-       request drop, the next request in the first cycle after ``reg_ack``
-       falls).
+     - stands on bench assertions. The extra start needs a request that
+       rises while ``reg_ack`` is still high, which the handshake forbids.
+       The testbench asserts at every ``reg_clk`` edge that the host never
+       does so, and that the block's side keeps the handshake (``reg_ack``
+       rises only with a request, falls only after the request has fallen,
+       and ``reg_rdata`` is zero while ``reg_ack`` is low). A host that raises
+       the next request in the cycle after it drops the last one makes the
+       first assertion fire in run ``registers``.
    * - register port, start stuck at 1 for the held write data
-     - The held data then follows ``reg_wdata`` in every cycle. The core
-       takes it once, before it raises its acknowledge, and the host must
-       hold ``reg_wdata`` until ``reg_ack`` rises, so any later change comes
-       after the access.
+     - stands on a bench assertion. The held data then follows ``reg_wdata``
+       in every cycle, which changes an access only if the host changes
+       ``reg_wdata`` before ``reg_ack`` rises. The testbench asserts that
+       ``reg_write``, ``reg_addr`` and ``reg_wdata`` stay unchanged from the
+       request until ``reg_ack`` rises. A host that inverts ``reg_wdata`` in
+       every cycle of the wait makes it fire in run ``registers``.
+   * - SIC equalizer of branch 0, positive clamp of ``y.I`` stuck at 0
+     - caught by run ``assembler``. Its first segment rejects every fit
+       (``FLOOR_TAP`` 0xFFFF) and sets ``INIT_TAP_1`` to 0x80007FFF, so every
+       pass after the first subtracts a full-scale interference and ``y``
+       saturates both ways. An equalizer built without its positive clamp
+       fails at symbol 4 of pass 1 of block 0.
 
 Known weaknesses
 ----------------
@@ -374,9 +403,13 @@ twelve runs.
      - twice, lane 0 stalls for 300 words after symbol 4 while the other lanes
        write the whole block and then wait 300 words before their next
        marker; after each of the two stalled blocks a lane stops in mid-block
-       (lane 3, then lane 2) and the host drops its branch
+       (lane 3, then lane 2) and the host drops its branch. Three blocks
+       ahead of them stall lane 0 for 230 words, so that it writes its symbol
+       32 as lane 1 writes its symbol 255 (lane 1 runs 0.02 of a lane period
+       behind lane 0 in this run)
      - each stalled block is ready once lane 0 writes its symbol 255, because
-       every other branch has already written its own; the two blocks cut in
+       every other branch has already written its own, or writes it in the
+       cycle in which the window closes; the two blocks cut in
        mid-block wait, and the three later blocks on branches 0 and 1 go
        through with correct LLRs, without any count
    * - a lane that stops in mid-block and resumes without a reset after the
@@ -397,7 +430,7 @@ in ``build/h1``):
 
    * - Case
      - RTL of ``cb636c1`` (frozen)
-     - Block assembler under repair (working copy)
+     - RTL of ``78e3dee`` (assembler repaired)
    * - a
      - fails: ``DESKEW_ERRORS`` reads 0 and ``FRAMING_ERRORS`` 1, because
        the second marker is ignored and the window stays open until lane 0
@@ -405,19 +438,24 @@ in ``build/h1``):
      - passes
    * - b
      - fails: neither stalled block comes out and the three later blocks
-       are lost without a count (``BLOCKS_DONE`` 2 of 7)
-     - fails: the same blocks are missing, and the three lost blocks are
-       now counted in ``RING_OVERFLOWS`` (3)
+       are lost without a count (``BLOCKS_DONE`` 5 of 10)
+     - passes
    * - c
      - fails: ``RING_OVERFLOWS`` reads 0 instead of 1
      - passes
 
-Case b shows a further fault. A branch that writes its symbol 255 while the
-window is still open (because ``f`` has stalled) stays pending in the table
-entry that the block takes when it closes, so the block waits for that
-branch's next 256 words, or forever when the lane stops at the block end.
-Each of the two stalled blocks therefore holds an entry that it should have
-freed, and with the two blocks cut in mid-block the table fills. The count of
-a lost block is right, but the stalled blocks must become ready, so the run
-stays in the bench as a listed miss (``tb/pending``) until the assembler
-clears a branch that has completed before its block enters the table.
+Case b showed a further fault on ``cb636c1``. A branch that wrote its symbol
+255 while the window was still open (because ``f`` had stalled) stayed
+pending in the table entry that the block took when it closed, so the block
+waited for that branch's next 256 words, or forever when the lane stopped at
+the block end. The two stalled blocks then held entries that they should have
+freed, and with the two blocks cut in mid-block the table filled. On
+``78e3dee`` such a branch counts as complete, and the run passes with the
+other eleven runs.
+
+Some weaknesses remain. The LLR words of the block in case c are not
+checked, because the model does not follow the ring contents after they are
+written over, so only its qualifiers and the count are. The capture session
+checks only that each lane domain and the register port work on
+``clk_core``, and the scan shift itself is left to the scan simulation. The
+clock gate mutant above has no assertion or proof.

@@ -123,7 +123,7 @@ def segment_end(s, segment, after):
 
 
 def scenario_assembler():
-    s = StallScenario("assembler", 23, skews=(0, 7, 15, 24), watchdog_us=1200)
+    s = StallScenario("assembler", 23, skews=(0, 7, 15, 24), phases=(0.0, 0.02, 0.6, 0.15), watchdog_us=1200)
     s.segment_reads = []
 
     # Start-up traffic, with every fit rejected and a second initial tap of
@@ -153,6 +153,14 @@ def scenario_assembler():
     # mid-block after each; the assembler then has two waiting blocks
     for _ in range(2):
         s.block(0)
+
+    # Stalls of f that end as branch 1 writes its symbol 255, so that branch
+    # completes in or next to the cycle in which the window closes
+    for _ in range(3):
+        edge = s.block(0)
+        s.stall(edge, 0, 5, 230)
+        for lane in (1, 2, 3):
+            s.stall(edge, lane, 256, 230)
     first = s.block(0)
     s.act(s.lane0_index(first, 0), vectors.OP_NOTE, 602)
     s.stall(first, 0, 5, 300)
