@@ -306,10 +306,15 @@ Mutants
 -------
 
 The ``mutants`` check of ``signoff`` draws 30 mutants over all modules and 20
-in control logic, and needs 26 and 14 of them caught. FIGURES_PLACEHOLDER
+in control logic, and needs 26 and 14 of them caught. Run with the sources of ``4ae21d2``
+(``signoff run signoff/pinite_teq.toml --only
+lock,design,bench,coverage,mutants``), the runs catch 28 of the 30, with two
+of the first draw replaced as proved equivalent, and 18 of the 20. The same
+run reaches 99.1% of the lines (1,094 of 1,104) and 97.4% of the branches
+(443 of 455).
 
-The whole sign-off of run grid1 left six mutants alive. The table gives what
-now answers each of them.
+The whole sign-off of run grid1 left six mutants alive, and a first function
+run on ``78e3dee`` one more. The table gives what now answers each of them.
 
 .. list-table::
    :header-rows: 1
@@ -362,12 +367,19 @@ now answers each of them.
        ``reg_write``, ``reg_addr`` and ``reg_wdata`` stay unchanged from the
        request until ``reg_ack`` rises. A host that inverts ``reg_wdata`` in
        every cycle of the wait makes it fire in run ``registers``.
+   * - block assembler, ``complete[1]`` stuck at 0 where a branch of the
+       open block counts as finished (a mutant of ``78e3dee``)
+     - caught by run ``assembler``. Three stalls of ``f`` in segment 1 end as
+       lane 1 writes its symbol 255, and lane 1 runs 0.02 of a lane period
+       behind lane 0, so branch 1 completes in the cycle in which the window
+       closes. The mutant leaves branch 1 pending and the block waits.
    * - SIC equalizer of branch 0, positive clamp of ``y.I`` stuck at 0
      - caught by run ``assembler``. Its first segment rejects every fit
        (``FLOOR_TAP`` 0xFFFF) and sets ``INIT_TAP_1`` to 0x80007FFF, so every
        pass after the first subtracts a full-scale interference and ``y``
-       saturates both ways. An equalizer built without its positive clamp
-       fails at symbol 4 of pass 1 of block 0.
+       saturates both ways. Branch 0 is the only branch of the first four
+       blocks, so its clamp alone decides the LLRs, and the mutant fails at
+       pass 2 of block 0.
 
 Known weaknesses
 ----------------
@@ -380,9 +392,10 @@ Before each core reset the testbench reads ``BLOCKS_DONE``, ``PASSES_DONE``,
 ``FALLBACK_PASSES``, ``DESKEW_ERRORS``, ``FRAMING_ERRORS`` and
 ``RING_OVERFLOWS`` and compares them with the model for that segment. The
 last segment ends with the usual end-of-run checks. The run starts with six
-blocks of QPSK traffic at skews 0, 7, 15 and 24, which replace the former
+blocks of QPSK traffic at skews 0, 7, 15 and 24 in place of the former
 ``+test=qpsk`` run, because the ``bench`` check of ``signoff`` takes at most
-twelve runs.
+twelve runs. These blocks reject every fit and saturate the equalizer (see
+`Mutants`_), so ordinary fits are left to the other runs.
 
 .. list-table::
    :header-rows: 1
