@@ -73,12 +73,18 @@ tree is priced as 1 mm of wire in this step, so it never adds a lockup. On the
 ``TAPS`` = 2 placement it cut the flop-to-flop wiring from 170 mm to 134 mm. A
 window of 200 flops gave 132 mm in twice the time.
 
-Every chain starts and ends on a flop of the ``clk_core`` tree. The scan
-ports are timed against ``clk_core`` in both modes, and a lane-domain flop at
-either end would face a scan port across an asynchronous crossing in
-``func`` and the lane tree's extra insertion delay in ``shift``. If the curve
-cuts a chain inside a lane or register domain, the nearest ``clk_core`` flop
-is moved to that end.
+Every chain starts and ends on a flop of the ``clk_core`` tree next to its
+own ports. The scan ports are timed against ``clk_core`` in both modes, and a
+lane-domain flop at either end would face a scan port across an asynchronous
+crossing in ``func`` and the lane tree's extra insertion delay in ``shift``.
+Before the curve is cut, the hook therefore reserves for each chain the free
+``clk_core`` flop nearest its ``scan_in`` port and the one nearest its
+``scan_out`` port, and puts them at the two ends of that chain. A flop of a
+synchronizer pair is never reserved. On the ``TAPS`` = 2 placement these
+flops lie 400 to 660 um from the ports at the south centre, against up to
+3 mm when the chain ended wherever the curve was cut (run grid1 missed shift
+setup at ``scan_out[5]`` by 0.036 ns, and ``scan_in[4]`` reached a flop
+across the die).
 
 The first stage of every synchronizer is followed on its chain by its own
 second stage, so that in both modes it drives one flop and nothing else, and
@@ -88,8 +94,7 @@ cuts a chain between the two.
 
 A chain must not end on the first stage of a synchronizer either, which is a
 flop named ``first_stage`` in a ``sync_2ff``, ``reset_sync`` or
-``reset_level_sync`` instance. The flop moved to the end is therefore the
-nearest earlier ``clk_core`` flop that is not a first stage.
+``reset_level_sync`` instance. The reserved end flops are never such a stage.
 
 Connections
 -----------

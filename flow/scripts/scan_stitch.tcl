@@ -269,6 +269,41 @@ dict for {first second} $::scan_second_of { dict set ::scan_seconds $second $fir
 set order_all [scan_pair $order_all]
 puts "scan: [dict size $::scan_second_of] synchronizer first stages followed by their second stage"
 
+# Reserve for each chain the free core-tree flops nearest its scan_in and scan_out ports, so that
+# both port paths stay short and time against clk_core
+set reserved [dict create]
+set ends [dict create]
+for { set chain 0 } { $chain < $chain_count } { incr chain } {
+  foreach kind {in out} {
+    set port_box [[lindex [[$block findBTerm "scan_${kind}\[$chain\]"] getBPins] 0] getBBox]
+    set port_x [expr { ([$port_box xMin] + [$port_box xMax]) / 2.0 / $micron }]
+    set port_y [expr { ([$port_box yMin] + [$port_box yMax]) / 2.0 / $micron }]
+    set best ""
+    set best_distance 1e30
+    foreach record $order_all {
+      lassign $record inst x y tree first
+      if { $tree ne "core" || $first || [scan_in_pair $record] } continue
+      set name [$inst getName]
+      if { [dict exists $reserved $name] } continue
+      set distance [expr { abs($x - $port_x) + abs($y - $port_y) }]
+      if { $distance < $best_distance } {
+        set best $record
+        set best_distance $distance
+      }
+    }
+    if { $best eq "" } {
+      error "scan: no free core-tree flop for scan_${kind}\[$chain\]"
+    }
+    dict set reserved [[lindex $best 0] getName] 1
+    dict set ends $chain $kind $best
+    puts [format "scan: chain %d %s flop %s at %.0f um from its port" $chain $kind [[lindex $best 0] getName] $best_distance]
+  }
+}
+set order_all [lmap record $order_all {
+  if { [dict exists $reserved [[lindex $record 0] getName]] } continue
+  set record
+}]
+
 # Cut the curve into chains of equal length
 set total [llength $order_all]
 set base [expr { $total / $chain_count }]
@@ -285,38 +320,8 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set order [scan_pair [scan_untangle [lrange $order_all $start [expr { $start + $length - 1 }]] 60]]
   incr start $length
 
-  # Start the chain on a core-tree flop, so that scan_in times against clk_core in both modes
-  if { [lindex $order 0 3] ne "core" } {
-    set index -1
-    for { set candidate 0 } { $candidate < [llength $order] } { incr candidate } {
-      if { [lindex $order $candidate 3] eq "core" && ![scan_in_pair [lindex $order $candidate]] } {
-        set index $candidate
-        break
-      }
-    }
-    if { $index < 0 } {
-      error "scan: chain $chain holds no core-tree flop"
-    }
-    set moved [lindex $order $index]
-    set order [concat [list $moved] [lreplace $order $index $index]]
-    puts "scan: chain $chain starts on [[lindex $moved 0] getName] instead of a [lindex $order 1 3] flop"
-  }
-
-  # End the chain on a core-tree flop that is not a synchronizer's first stage
-  set last [expr { [llength $order] - 1 }]
-  if { [lindex $order $last 3] ne "core" || [lindex $order $last 4] } {
-    for { set index [expr { $last - 1 }] } { $index > 0 } { incr index -1 } {
-      if { [lindex $order $index 3] eq "core" && ![scan_in_pair [lindex $order $index]] } {
-        break
-      }
-    }
-    if { $index <= 0 } {
-      error "scan: chain $chain has no core-tree flop to end on"
-    }
-    set moved [lindex $order $index]
-    set order [concat [lreplace $order $index $index] [list $moved]]
-    puts "scan: chain $chain ends on [[lindex $moved 0] getName] instead of [[lindex $order end-1 0] getName]"
-  }
+  # Begin and end the chain on its reserved flops next to the ports
+  set order [concat [list [dict get $ends $chain in]] $order [list [dict get $ends $chain out]]]
   lappend chains $order
 }
 
