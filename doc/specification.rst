@@ -517,7 +517,11 @@ address ``a`` lies in the even macro for ``a[0] = 0`` and the odd one for
 and a write waits until its macro is not being read, which is at most one
 cycle. The ring writer holds the waiting word in one register and reports
 every written word, with its address and marker bit, to the block assembler
-one cycle later.
+one cycle later. The assembler registers each report once more before it acts
+on it, so it handles every word two cycles after its ring write, on all
+branches alike. A cycle named in `Block assembler`_ is the cycle in which the
+assembler handles the word, and the blocks that are held in that cycle are
+the ones that a write is measured against.
 
 Block assembler
 ~~~~~~~~~~~~~~~
@@ -766,7 +770,8 @@ Lane reset
 A lane reset stops lane N from writing and, through the synchronizer in the
 core, clears the read side of its elastic buffer and the marker state of
 branch N. It also clears the ring writer's holding register and its word
-reports, so a word in flight to the ring is lost. The ring write pointer
+reports, including the copy in the block assembler, so a word in flight to
+the ring or to the assembler is lost. The ring write pointer
 ``wp_b`` and the stored samples are kept, so blocks that are already ready or
 in a slot finish with their passes. Only the blocks that branch N has not
 completed are discarded (see `Block assembler`_), without a count. The other

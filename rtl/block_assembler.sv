@@ -45,6 +45,11 @@ module block_assembler
 
   typedef logic [BRANCHES-1:0][RING_ADDR_BITS-1:0] start_t;
 
+  // Ring writer reports, one cycle later
+  logic [BRANCHES-1:0]                     report_event;
+  logic [BRANCHES-1:0][RING_ADDR_BITS-1:0] report_address;
+  logic [BRANCHES-1:0]                     report_marker;
+
   // Marker state of each branch
   logic [BRANCHES-1:0][INDEX_BITS-1:0] symbol_index;
   logic [BRANCHES-1:0]                 marker_event;
@@ -124,13 +129,35 @@ module block_assembler
   logic [RING_ADDR_BITS-1:0] spare_min;
   logic [2:0]                write_overflows;
 
+  // Register the reports of the ring writers. Every word is then handled one
+  // cycle later, so the wires from the west edge have a cycle of their own. A
+  // lane reset clears the report in this register like the one in its writer.
+  for (genvar b = 0; b < BRANCHES; b++) begin : g_report
+    logic valid;
+
+    always_ff @(posedge clk or negedge lane_rst_n[b]) begin
+      if (!lane_rst_n[b]) begin
+        valid <= 1'b0;
+      end else begin
+        valid <= write_event[b];
+      end
+    end
+
+    assign report_event[b] = valid;
+
+    always_ff @(posedge clk) begin
+      report_address[b] <= write_address[b];
+      report_marker[b] <= write_marker[b];
+    end
+  end
+
   // Classify the words written this cycle
   always_comb begin
     for (int b = 0; b < BRANCHES; b++) begin
-      marker_event[b] = write_event[b] && write_marker[b];
+      marker_event[b] = report_event[b] && report_marker[b];
       repeated[b] = open_valid && open_marked[b];
       framing[b] = marker_event[b] && has_previous_marker[b] && (symbol_index[b] != LAST_SYMBOL || repeated[b]);
-      complete[b] = write_event[b] && !write_marker[b] && has_previous_marker[b] && symbol_index[b] == LAST_SYMBOL - 1'b1;
+      complete[b] = report_event[b] && !report_marker[b] && has_previous_marker[b] && symbol_index[b] == LAST_SYMBOL - 1'b1;
       discard[b] = framing[b] || !lane_rst_n[b];
     end
   end
@@ -147,7 +174,7 @@ module block_assembler
       end else if (marker_event[b]) begin
         previous <= 1'b1;
         index <= '0;
-      end else if (write_event[b] && index != PAST_BLOCK) begin
+      end else if (report_event[b] && index != PAST_BLOCK) begin
         index <= index + 1'b1;
       end
     end
@@ -166,10 +193,10 @@ module block_assembler
     start_next = open_start;
     for (int b = 0; b < BRANCHES; b++) begin
       if (joined[b]) begin
-        start_next[b] = write_address[b];
+        start_next[b] = report_address[b];
       end
     end
-    window_end = open_survives && write_event[open_first] && open_count == WINDOW_LAST;
+    window_end = open_survives && report_event[open_first] && open_count == WINDOW_LAST;
     close_ok = window_end && marked_next == open_mask;
     deskew = window_end && marked_next != open_mask;
     open_stays = open_survives && !window_end;
@@ -187,9 +214,9 @@ module block_assembler
     // while the window was open, which they can do while f stalls
     for (int b = 0; b < BRANCHES; b++) begin
       finished[b] = open_marked[b] && (symbol_index[b] >= LAST_SYMBOL || complete[b]);
-      open_match[b] = write_address[b] == open_start[b];
+      open_match[b] = report_address[b] == open_start[b];
     end
-    open_hit = open_valid && |(open_marked & write_event & open_match);
+    open_hit = open_valid && |(open_marked & report_event & open_match);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -212,7 +239,7 @@ module block_assembler
     end else if (open_stays) begin
       open_marked <= marked_next;
       open_overwritten <= open_overwritten || open_hit;
-      if (write_event[open_first]) begin
+      if (report_event[open_first]) begin
         open_count <= open_count + 1'b1;
       end
     end else begin
@@ -223,9 +250,9 @@ module block_assembler
   always_ff @(posedge clk) begin
     for (int b = 0; b < BRANCHES; b++) begin
       if (open_new && candidate[b] && requested_mask[b]) begin
-        open_start[b] <= write_address[b];
+        open_start[b] <= report_address[b];
       end else if (joined[b]) begin
-        open_start[b] <= write_address[b];
+        open_start[b] <= report_address[b];
       end
     end
   end
@@ -244,9 +271,9 @@ module block_assembler
     for (int e = 0; e < ENTRIES; e++) begin
       entry_start = fill_start[e];
       for (int b = 0; b < BRANCHES; b++) begin
-        start_match[b] = write_address[b] == entry_start[b];
+        start_match[b] = report_address[b] == entry_start[b];
       end
-      overwrite_hit[e] = fill_valid[e] && |(fill_mask[e] & write_event & start_match);
+      overwrite_hit[e] = fill_valid[e] && |(fill_mask[e] & report_event & start_match);
       damaged[e] = fill_overwritten[e] || overwrite_stage[e];
     end
 
@@ -393,8 +420,8 @@ module block_assembler
       distance <= '0;
     end else begin
       for (int b = 0; b < BRANCHES; b++) begin
-        distance_valid[b] <= write_event[b] && held[b];
-        distance[b] <= oldest_start[b] - write_address[b];
+        distance_valid[b] <= report_event[b] && held[b];
+        distance[b] <= oldest_start[b] - report_address[b];
       end
     end
   end
