@@ -42,6 +42,39 @@ The supply nets are ``VDD`` and ``VSS``, with their pins on the block's met5
 straps. The block routes signals on met1 to met5, so chip-level signals must
 go around it.
 
+Power feed
+----------
+
+The chip's grid feeds the block only at its west and east edges. Every met5
+strap of ``VDD`` and ``VSS`` runs from x = 0 to x = 3,541.08 um, and you must
+join each strap at both ends with a met5 strap of the chip's, 1.6 um wide and
+on the same centre line. The block uses met5 for signals, so no chip strap may
+cross it, and the north and south edges have no supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Strap centres
+     - Straps
+   * - ``VDD``
+     - y = 38.08 + 27.2 k um, k = 0 to 80
+     - 81
+   * - ``VSS``
+     - y = 24.48 + 27.2 k um, k = 0 to 80
+     - 81
+
+Sign-off computes the static IR drop with ideal supplies at exactly these 324
+strap ends (x = 0.8 and 3,540.28 um), with each SRAM at 3 mW above its Liberty
+power. On the routed database of run ``base``, with its grid rebuilt by the
+``flow/scripts/pdn.tcl`` of ``57e9de2``, the drop was 7.04 mV (0.39%) on
+``VDD`` and 7.00 mV (0.39%) on ``VSS``, against the specification's limit of
+3% of 1.80 V for each rail (``runs/ir_base.rst``). It is largest in the
+middle of the block, farthest from both edges, around x = 1,968 um and
+y = 1,161 um. The chip's own drop up to the strap ends adds to the block's,
+so size the chip's grid for the share of the supply tolerance that is left
+above the block.
+
 Clocks
 ------
 

@@ -70,6 +70,12 @@ export PINITE_SCAN_CHAINS = 16
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
+# Repair margins on every repair_design. The slew margin leaves room for the antenna diodes that
+# the router adds later (run grid1: 450 diode pins over 1.0 ns behind buf_2 drivers), and the
+# capacitance margin for the routed load at the SRAM outputs (27.6 fF limit, 33.7 fF routed).
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 25
+
 # Placement
 export PLACE_DENSITY = 0.50
 export GPL_ROUTABILITY_DRIVEN = 0
