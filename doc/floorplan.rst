@@ -151,9 +151,16 @@ Power grid and routing
 
 The grid has met1 rails on every row, met4 straps of 1.6 um at a pitch of
 27.14 um and met5 straps of 1.6 um at a pitch of 27.2 um, with the met5
-straps as the block's supply pins. Over every SRAM a macro grid connects the
-met5 straps to the macro's met4 ``vccd1`` and ``vssd1`` pins. Signals route
-on met1 to met5, with the clock on met3 to met5.
+straps as the block's supply pins. The met5 straps run out to the west and
+east die edges, where the chip's grid joins them (Power feed in
+``doc/integration.rst``). Over every SRAM a macro grid connects the met5
+straps to the macro's met4 ``vccd1`` and ``vssd1`` pins. Signals route on
+met1 to met5, with the clock on met3 to met5.
+
+In run ``base``, fed at the strap ends alone, the static drop was about 7 mV
+on each rail, an eighth of the 54 mV that the 3% limit allows, and nearly all
+of it is along the met5 straps (``runs/ir_base.rst``). The straps cost half
+of the met5 tracks and a fifth of the met4 tracks in the core.
 
 Checks
 ------

@@ -26,3 +26,5 @@ base (TAPS 2 Booth) global route,aafba42,global route with antenna repair (5_1_g
 bs (-booth ABC speed script),aafba42,placement (3_place.odb),-3.63,-889.13,,,,7958558,117464
 grid1 (TAPS 2 Booth) detailed route,aafba42,detailed route and antenna repair (5_route.odb); SRAM VDD pins off the grid,,,,0,0,7757115,
 grid1 (TAPS 2 Booth) sign-off,e4c8882,whole sign-off on 6_final.gds (SIGNOFF FAIL),-0.622,-3.07,0.049,0,0,7757115,130816
+base static IR drop (met5 straps end at the core edge),e4c8882,IR drop on 6_final.odb fed at the 324 strap ends: VDD 0.385% VSS 0.383%,,,,,,7757115,
+h4ext static IR drop (base with the grid of 57e9de2 rebuilt),57e9de2,IR drop on 6_final.odb fed at the 324 strap ends on the die edges: VDD 0.391% VSS 0.389%,,,,,,7757115,
