@@ -415,9 +415,18 @@ module pass_engine
     end
   end
 
-  // Address the block buffers
-  assign stream_start = slot_start[stream_slot];
+  // Register the start addresses of the streaming slot. This adds no cycle,
+  // because the stream takes its slot three edges before its first read and
+  // a slot's start changes only while the slot is free.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stream_start <= '0;
+    end else begin
+      stream_start <= slot_start[stream_slot];
+    end
+  end
 
+  // Address the block buffers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_rd_en <= '0;
