@@ -28,3 +28,6 @@ grid1 (TAPS 2 Booth) detailed route,aafba42,detailed route and antenna repair (5
 grid1 (TAPS 2 Booth) sign-off,e4c8882,whole sign-off on 6_final.gds (SIGNOFF FAIL),-0.622,-3.07,0.049,0,0,7757115,130816
 base static IR drop (met5 straps end at the core edge),e4c8882,IR drop on 6_final.odb fed at the 324 strap ends: VDD 0.385% VSS 0.383%,,,,,,7757115,
 h4ext static IR drop (base with the grid of 57e9de2 rebuilt),57e9de2,IR drop on 6_final.odb fed at the 324 strap ends on the die edges: VDD 0.391% VSS 0.389%,,,,,,7757115,
+fence1 (regions in the floorplan),953f6cd,global placement failed (GPL-0304),,,,,,7757115,
+fence2 (regions after global placement),953f6cd,detailed placement failed (DPL-0033; repair 2132 s),,,,,,7757115,
+m1 (repair margins 40/25),06b1736,placement,-1.918,-37.03,,,,7757115,
