@@ -977,8 +977,24 @@ long east-west as north-south. For a netlist of cell area ``A_cells``::
     width  = 1.6 * height
 
 The ten macros take 9 x 683.10 x 416.54 + 479.78 x 397.50 um2, which is
-2.752 mm2. With the planned 38,000 cells at about 12 um2 each (0.456 mm2), the
-core is 6.97 mm2, or 3.34 mm east-west by 2.09 mm north-south (planned).
+2.752 mm2. The netlist at RTL freeze has 811,907 um2 of cells, so the core is
+3,520.84 x 2,203.20 um (45.94%) and the die, with a margin of about 10 um for
+the pins, is 3,541.08 x 2,224.96 um (7,878,761 um2). This outline is fixed from
+RTL freeze on: ``flow/config.mk`` gives the two die figures, and
+``flow/scripts/floorplan.tcl`` takes them as they are, so that an allowed late
+RTL change cannot move the outline. Utilization then follows the netlist, and
+``make check-floorplan`` reports it.
+
+Size estimate
+~~~~~~~~~~~~~
+
+The first estimate of 38,000 cells assumed about 310 cells for each real
+multiplier. On sky130hd a registered 16 x 12 multiplier takes 756 cells, and
+the first synthesis at ``TAPS`` = 2, the smallest tap count, gave 130,816
+cells (126,570 without buffers and tie cells) with Booth-encoded multipliers,
+as ``runs/synthesis_settings.rst`` records. The corrected estimate is
+therefore 131,000 cells at ``TAPS`` = 2, and the size ceiling is twice that,
+262,000 cells. No function was cut or added for the correction.
 
 Regions
 ~~~~~~~
