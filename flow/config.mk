@@ -85,8 +85,14 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
 
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 -sink_clustering_max_diameter 100
+export PINITE_TAP_SINKS = 300
+export PINITE_TRUNK_SPAN = 1200
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 12 -sink_clustering_max_diameter 50
+export PINITE_LEAF_SLEW = 0.12
 export PINITE_CLOCK_WINDOW = 0.40
+# Placement parasitics overstate the routed insertion by about 9% (run grid1: 4.47 ns placed, 4.06 ns extracted),
+# so the root is padded to 3.6 ns here for a routed mean near 3.3 ns.
+export PINITE_CLOCK_TARGET = 3.6
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05

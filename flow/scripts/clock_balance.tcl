@@ -18,9 +18,77 @@ proc clock_sink_groups {} {
   return $groups
 }
 
+# Collect the clk_core sinks below each trunk tap, walking down through the tree's buffers
+proc tap_sinks {tap} {
+  set sinks {}
+  set nets [list [get_nets -of_objects [get_pins $tap/X]]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {[regexp {__clk(buf|dlybuf)} [get_property $cell ref_name]]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      } else {
+        lappend sinks $load
+      }
+    }
+  }
+  return $sinks
+}
+
+# Delay each early trunk tap as a whole first, by delay cells ahead of the tap buffer,
+# which costs far fewer cells than delaying each of its leaves
+estimate_parasitics -placement
+set arrivals {}
+dict for {net members} [clock_sink_groups] {
+  foreach member $members { lappend arrivals [lindex $member 0] }
+}
+set arrivals [lsort -real $arrivals]
+set late [lindex $arrivals [expr {int(0.995 * ([llength $arrivals] - 1))}]]
+set tap_goal [expr {$late - 1.05 * $::env(PINITE_CLOCK_WINDOW) * 0.75}]
+set tap_cells 0
+foreach tap [[ord::get_db_block] getInsts] {
+  if {![regexp {^clk_core_(tap|sram|test)_[0-9]+$} [$tap getName]]} continue
+  set sum 0.0
+  set count 0
+  foreach pin [tap_sinks [$tap getName]] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {$count == 0} continue
+  set deficit [expr {0.8 * ($tap_goal - $sum / $count)}]
+  set cells {}
+  while {$deficit > 0.12} {
+    set cell sky130_fd_sc_hd__clkbuf_2
+    set delay 0.16
+    foreach {name value} {
+      sky130_fd_sc_hd__clkdlybuf4s50_2 0.86
+      sky130_fd_sc_hd__clkdlybuf4s25_2 0.46
+      sky130_fd_sc_hd__clkdlybuf4s18_2 0.31
+    } {
+      if {$value <= $deficit + 0.05} {
+        set cell $name
+        set delay $value
+        break
+      }
+    }
+    lappend cells $cell
+    set deficit [expr {$deficit - $delay}]
+  }
+  foreach cell $cells {
+    insert_buffer -buffer_cell $cell -load_pins [get_pins [$tap getName]/A] -buffer_name clk_core_tap_delay_$tap_cells
+    incr tap_cells
+  }
+  puts [format "clock_balance: %s, %d sinks, mean late arrival %.3f ns, %d delay cells" [$tap getName] $count [expr {$sum / $count}] [llength $cells]]
+}
+puts "clock_balance: $tap_cells delay cells ahead of the trunk taps"
+
 # Delay each early group toward the late end of the tree. A group that is the whole load of a
 # clock buffer gets the delay cells ahead of that buffer. A group that shares its net with
-# other tree cells first gets its own clkbuf_4 or clkbuf_8 at its centroid. Each round corrects
+# other tree cells first gets its own clkbuf_8 or clkbuf_16 at its centroid. Each round corrects
 # only part of the shortfall, because the cells also load the tree above them.
 set delay_cells {
   sky130_fd_sc_hd__clkdlybuf4s50_2 0.86
@@ -81,7 +149,7 @@ for {set round 0} {$round < 5} {incr round} {
     set driver [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
     set alone [expr {$tree_loads == 0 && [regexp {__clk(buf|dlybuf)} [get_property $driver ref_name]]}]
     if {!$alone} {
-      set cells [concat [expr {[llength $leaf_loads] > 6 ? "sky130_fd_sc_hd__clkbuf_8" : "sky130_fd_sc_hd__clkbuf_4"}] [lrange $cells 1 end]]
+      set cells [concat [expr {[llength $leaf_loads] > 6 ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkbuf_8"}] [lrange $cells 1 end]]
       set sum_x 0.0
       set sum_y 0.0
       foreach load $leaf_loads {

@@ -7,32 +7,47 @@ estimate_parasitics -placement
 report_tns
 report_wns
 
-# Hang the SRAM clock pins and the clock muxes' test inputs on the nearest register leaf
+# Give clock pins that the tree builder left on a branch net a leaf buffer of their own.
+# The builder hangs a few registers on its upper levels, where the slew at the slow corner
+# reaches 0.45 ns. Each group of at most 12 pins on one net gets a clkbuf_16 at its centroid.
 set block [ord::get_db_block]
-set leaves {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_leaf_*_clk_core_regs [$inst getName]]} {
-    lappend leaves $inst
-  }
+set leaf_slew $::env(PINITE_LEAF_SLEW)
+set slow_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || $slew <= $leaf_slew} continue
+  set net [get_nets -of_objects $pin]
+  if {$net eq ""} continue
+  dict lappend slow_pins [get_full_name $net] $pin
 }
-if {[llength $leaves] == 0} { error "post_cts: no register leaf in the clk_core tree" }
-foreach parked $::pinite_parked_pins {
-  lassign $parked inst_name pin_name
-  set iterm [[$block findInst $inst_name] findITerm $pin_name]
-  lassign [$iterm getAvgXY] found x y
-  set nearest ""
-  set distance 1e18
-  foreach leaf $leaves {
-    set box [$leaf getBBox]
-    set d [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-    if {$d < $distance} {
-      set distance $d
-      set nearest $leaf
+set leaf_buffers 0
+dict for {net pins} $slow_pins {
+  set placed {}
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    lappend placed [list $x $y $pin]
+  }
+  set placed [lsort -real -index 0 $placed]
+  set groups [expr {int(ceil([llength $placed] / 12.0))}]
+  set size [expr {int(ceil(double([llength $placed]) / $groups))}]
+  for {set first 0} {$first < [llength $placed]} {incr first $size} {
+    set chunk [lrange $placed $first [expr {$first + $size - 1}]]
+    set sum_x 0.0
+    set sum_y 0.0
+    set loads {}
+    foreach item $chunk {
+      lassign $item x y pin
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      lappend loads $pin
     }
+    set location [list [expr {$sum_x / [llength $chunk] / [$block getDbUnitsPerMicron]}] [expr {$sum_y / [llength $chunk] / [$block getDbUnitsPerMicron]}]]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $loads -net $net \
+      -buffer_name clock_leaf_$leaf_buffers -location $location
+    incr leaf_buffers
   }
-  $iterm connect [[$nearest findITerm X] getNet]
 }
-puts "post_cts: [llength $::pinite_parked_pins] pins hung on [llength $leaves] register leaves"
+puts "post_cts: [dict size $slow_pins] clock nets with pins over $leaf_slew ns, $leaf_buffers leaf buffers added"
 estimate_parasitics -placement
 
 # Mean late arrival of clk_core at its register and SRAM clock pins. With both corners
@@ -55,35 +70,36 @@ proc core_mean_arrival {} {
   return [list [expr {$sum / $count / 1.05}] $count]
 }
 
-# Drive the clk_core trunk from a clkbuf_16 beside the south pin, then pad the root up to the
-# middle of the 3.2 to 3.5 ns insertion window. The port's buf_2 driving cell would otherwise drive
-# the long wire to the tree's root with a 2.4 ns slew at the slow corner. Each cell goes between the
-# port and the tree, so every sink sees it.
+# Balance the taps and leaves, then pad the root
+lassign [core_mean_arrival] mean sinks
+puts [format "post_cts: clk_core mean insertion %.3f ns at %d pins from the tree builder" $mean $sinks]
+source $::env(FLOW_SCRIPTS_DIR)/clock_balance.tcl
+estimate_parasitics -placement
+lassign [core_mean_arrival] mean sinks
+puts [format "post_cts: clk_core mean insertion %.3f ns after balancing" $mean]
+
+# Pad the clk_core root up to PINITE_CLOCK_TARGET, the middle of the insertion window as
+# placement parasitics see it. Each cell goes between the port and the trunk root, so every
+# sink sees it.
 set port [$block findBTerm clk_core]
 set port_box [[lindex [$port getBPins] 0] getBBox]
 set port_x [$port_box xCenter]
 set port_y [expr {[$port_box yCenter] + 20000}]
-set target 3.35
+set target $::env(PINITE_CLOCK_TARGET)
 set pad_cells {
   sky130_fd_sc_hd__clkdlybuf4s50_2 0.86
   sky130_fd_sc_hd__clkdlybuf4s25_2 0.46
   sky130_fd_sc_hd__clkdlybuf4s18_2 0.31
   sky130_fd_sc_hd__clkbuf_2 0.16
 }
-lassign [core_mean_arrival] mean sinks
-puts [format "post_cts: clk_core mean insertion %.3f ns at %d pins from the tree builder" $mean $sinks]
 set pads 0
-while {$pads == 0 || ($pads < 12 && $target - $mean > 0.08)} {
+while {$pads < 12 && $target - $mean > 0.08} {
   set deficit [expr {$target - $mean}]
   set cell sky130_fd_sc_hd__clkbuf_2
-  if {$pads == 0} {
-    set cell sky130_fd_sc_hd__clkbuf_16
-  } else {
-    foreach {name delay} $pad_cells {
-      if {$delay <= $deficit + 0.08} {
-        set cell $name
-        break
-      }
+  foreach {name delay} $pad_cells {
+    if {$delay <= $deficit + 0.08} {
+      set cell $name
+      break
     }
   }
   insert_buffer -net [[$port getNet] getName] -buffer_cell $cell -buffer_name clk_core_pad_$pads
@@ -99,12 +115,6 @@ while {$pads == 0 || ($pads < 12 && $target - $mean > 0.08)} {
   incr pads
 }
 puts "post_cts: $pads cells at the clk_core root"
-
-# Balance the leaves, then report the mean again
-source $::env(FLOW_SCRIPTS_DIR)/clock_balance.tcl
-estimate_parasitics -placement
-lassign [core_mean_arrival] mean sinks
-puts [format "post_cts: clk_core mean insertion %.3f ns after balancing" $mean]
 
 # Read the constraints again, so that the port references follow the padded tree
 source $::env(PINITE_SDC)

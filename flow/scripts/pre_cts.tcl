@@ -5,7 +5,7 @@ source $::env(FLOW_SCRIPTS_DIR)/conb_padding.tcl
 # Take the SRAM clock pins and the clock muxes' test inputs off clk_core for the tree builder.
 # It would otherwise put them, with the four branch clock gates, on one macro tree across the
 # die, and balance the register tree to that tree's 1 ns slew with eight delay buffers.
-# post_cts.tcl hangs each pin on the nearest register leaf of the built tree.
+# clock_trunk.tcl gives each of them a trunk chain of its own.
 set ::pinite_parked_pins {}
 foreach iterm [[[ord::get_db_block] findNet clk_core] getITerms] {
   set master [[$iterm getInst] getMaster]
@@ -15,3 +15,6 @@ foreach iterm [[[ord::get_db_block] findNet clk_core] getITerms] {
   }
 }
 puts "pre_cts: [llength $::pinite_parked_pins] clk_core pins kept off the tree builder"
+
+# Build the clk_core trunk to regional taps
+source $::env(FLOW_SCRIPTS_DIR)/clock_trunk.tcl

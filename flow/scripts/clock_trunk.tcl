@@ -1,0 +1,250 @@
+# clk_core trunk
+
+# ORFS sources this hook inside a procedure, and the procedures below share these
+global block buffer_master macro_boxes span port_x port_y root_net tap_nets
+
+set block [ord::get_db_block]
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
+set tap_sinks $::env(PINITE_TAP_SINKS)
+set dbu [$block getDbUnitsPerMicron]
+set span [expr {int($::env(PINITE_TRUNK_SPAN) * $dbu)}]
+set tap_nets {}
+
+# Find the port and the clock gates of the branches
+set port [$block findBTerm clk_core]
+set port_net [$port getNet]
+set port_box [[lindex [$port getBPins] 0] getBBox]
+set port_x [$port_box xCenter]
+set port_y [expr {[$port_box yCenter] + 10 * $dbu}]
+set free_sinks {}
+set gate_pins {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  if {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]]} {
+    lappend gate_pins $iterm
+  } else {
+    lappend free_sinks $iterm
+  }
+}
+puts "clock_trunk: [llength $free_sinks] free clk_core sinks, [llength $gate_pins] branch clock gates"
+
+# Macro outlines with their halo, so that no trunk buffer lands on an SRAM
+set halo [expr {12 * $dbu}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+
+proc clear_of_macros {x y} {
+  foreach box $::macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+  }
+  return [list $x $y]
+}
+
+proc add_buffer {name x y input_net} {
+  set inst [odb::dbInst_create $::block $::buffer_master $name]
+  lassign [clear_of_macros $x $y] x y
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$inst findITerm X] connect $net
+  return $net
+}
+
+# Cluster the free sinks by location. The seeds are spread by farthest point from the port,
+# so that the result repeats from run to run.
+set points {}
+foreach iterm $free_sinks {
+  lassign [$iterm getAvgXY] found x y
+  lappend points [list $x $y]
+}
+set count [expr {max(1, int(ceil(double([llength $points]) / $tap_sinks)))}]
+set centers [list [list $port_x $port_y]]
+set nearest {}
+foreach point $points { lappend nearest 1e18 }
+for {set k 1} {$k <= $count} {incr k} {
+  lassign [lindex $centers end] cx cy
+  set best -1
+  set best_distance -1
+  for {set i 0} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points $i] x y
+    set d [expr {min([lindex $nearest $i], abs($x - $cx) + abs($y - $cy))}]
+    lset nearest $i $d
+    if {$d > $best_distance} {
+      set best_distance $d
+      set best $i
+    }
+  }
+  lappend centers [lindex $points $best]
+}
+set centers [lrange $centers 1 end]
+for {set round 0} {$round < 25} {incr round} {
+  set members {}
+  foreach center $centers { lappend members {} }
+  for {set i 0} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points $i] x y
+    set best 0
+    set best_distance 1e18
+    for {set k 0} {$k < [llength $centers]} {incr k} {
+      lassign [lindex $centers $k] cx cy
+      set d [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$d < $best_distance} {
+        set best_distance $d
+        set best $k
+      }
+    }
+    lset members $best [concat [lindex $members $best] $i]
+  }
+  for {set k 0} {$k < [llength $centers]} {incr k} {
+    set indices [lindex $members $k]
+    if {[llength $indices] == 0} continue
+    set xs {}
+    set ys {}
+    foreach i $indices {
+      lappend xs [lindex $points $i 0]
+      lappend ys [lindex $points $i 1]
+    }
+    # Take the median, which keeps a tap inside a region split by macros
+    set xs [lsort -real $xs]
+    set ys [lsort -real $ys]
+    set middle [expr {[llength $xs] / 2}]
+    lset centers $k [list [lindex $xs $middle] [lindex $ys $middle]]
+  }
+}
+
+# Drive the trunk from one clkbuf_16 beside the south pin
+set root_inst [odb::dbInst_create $block $buffer_master clk_core_root]
+$root_inst setLocation $port_x $port_y
+$root_inst setPlacementStatus PLACED
+[$root_inst findITerm A] connect $port_net
+set root_net [odb::dbNet_create $block clk_core_root]
+$root_net setSigType CLOCK
+[$root_inst findITerm X] connect $root_net
+
+# Run a chain of clkbuf_16 from the root toward a target, north first and then east or west,
+# with a repeater at most every PINITE_TRUNK_SPAN um. With a tap, the chain ends in a buffer
+# at the target; without one, the last repeater drives the target pin itself.
+proc add_chain {name tx ty with_tap {source ""}} {
+  if {$source eq ""} { set source $::root_net }
+  set distance [expr {abs($tx - $::port_x) + abs($ty - $::port_y)}]
+  set stages [expr {max(1, int(ceil(double($distance) / $::span)))}]
+  set net [add_buffer ${name}_drive $::port_x $::port_y $source]
+  for {set stage 1} {$stage < $stages} {incr stage} {
+    set along [expr {double($distance) * $stage / $stages}]
+    set rise [expr {abs($ty - $::port_y)}]
+    if {$along <= $rise} {
+      set x $::port_x
+      set y [expr {$::port_y + ($ty > $::port_y ? $along : -$along)}]
+    } else {
+      set y $ty
+      set x [expr {$::port_x + ($tx > $::port_x ? 1 : -1) * ($along - $rise)}]
+    }
+    set net [add_buffer ${name}_repeat_$stage $x $y $net]
+  }
+  if {$with_tap} {
+    set net [add_buffer $name $tx $ty $net]
+    incr stages
+  }
+  return [list $net $stages]
+}
+
+proc median_location {iterms} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set middle [expr {[llength $xs] / 2}]
+  return [list [lindex [lsort -real $xs] $middle] [lindex [lsort -real $ys] $middle]]
+}
+
+# Move each cluster to its tap
+for {set k 0} {$k < [llength $centers]} {incr k} {
+  set indices [lindex $members $k]
+  if {[llength $indices] == 0} continue
+  lassign [lindex $centers $k] tx ty
+  lassign [add_chain clk_core_tap_$k $tx $ty 1] net stages
+  foreach i $indices {
+    set iterm [lindex $free_sinks $i]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend tap_nets [$net getName]
+  puts [format "clock_trunk: tap %d at (%.0f, %.0f) um, %d sinks, %d trunk stages" \
+    $k [expr {$tx / double($dbu)}] [expr {$ty / double($dbu)}] [llength $indices] $stages]
+}
+
+# Give each SRAM clock pin and clock mux test input a chain of its own, ending in a buffer
+# beside the pin. The two clock pins of an SRAM lie on opposite sides of the macro. The chains
+# hang on a second root buffer, which keeps their 25 drivers off the main root. They arrive
+# early, and clock_balance.tcl delays them to the registers' arrival.
+set side_root [add_buffer clk_core_side_root $port_x $port_y $root_net]
+set sram_count 0
+set test_count 0
+foreach parked $::pinite_parked_pins {
+  lassign $parked inst_name pin_name
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  lassign [$iterm getAvgXY] found x y
+  if {[[$inst getMaster] isBlock]} {
+    lassign [add_chain clk_core_sram_$sram_count $x $y 1 $side_root] net stages
+    incr sram_count
+  } else {
+    lassign [add_chain clk_core_test_$test_count $x $y 1 $side_root] net stages
+    incr test_count
+  }
+  $iterm connect $net
+}
+set ::pinite_parked_pins {}
+puts "clock_trunk: $sram_count SRAM clock pins and $test_count clock mux test inputs on chains of their own"
+
+# Move each branch clock gate to the middle of its registers and give it a chain of its
+# own, whose last repeater drives the gate. The tree builder then builds each branch below its gate.
+set gate_count 0
+foreach iterm $gate_pins {
+  set gate [$iterm getInst]
+  set output [$gate findITerm GCLK]
+  set loads {}
+  foreach load [[$output getNet] getITerms] {
+    if {![$load isOutputSignal]} { lappend loads $load }
+  }
+  lassign [median_location $loads] gx gy
+  lassign [clear_of_macros $gx $gy] gx gy
+  $gate setLocation [expr {int($gx)}] [expr {int($gy)}]
+  lassign [add_chain clk_core_gate_$gate_count $gx $gy 0] net stages
+  incr gate_count
+  $iterm disconnect
+  $iterm connect $net
+  lappend tap_nets [[$output getNet] getName]
+  puts [format "clock_trunk: gate %s at (%.0f, %.0f) um, %d loads, %d trunk stages" \
+    [$gate getName] [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}] [llength $loads] $stages]
+}
+
+# Add the lane and register clock nets, which sit behind their clock muxes
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {$name eq "clk_core" || [get_clocks -quiet $name] eq ""} continue
+  foreach iterm [[$bterm getNet] getITerms] {
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend tap_nets [[$output getNet] getName] }
+    }
+  }
+}
+
+# Hand the tap nets to the tree builder, so that it builds below the taps only
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {[join $tap_nets]}"
+puts "clock_trunk: [llength $tap_nets] nets for the tree builder"
