@@ -142,10 +142,14 @@ Runs
    * - Run
      - Traffic
      - What it checks
-   * - ``+test=qpsk``
-     - QPSK, 3 iterations, 8 blocks, skews 0, 7, 15 and 24
-     - every LLR of every pass, the start-up order with its fallback pass, the
-       counters and ``BLOCK_PERIOD`` at the end
+   * - ``+test=assembler``
+     - QPSK at skews 0, 7, 15 and 24 in three segments separated by core
+       resets (stimulus from ``tb/assembler_vectors.py``)
+     - the three assembler cases of the specification: a second marker on a
+       branch of the open block at a spacing of 256 while ``f`` stalls, stalls
+       of ``f`` for a whole block while the other lanes go on, and a lane that
+       stops in mid-block and resumes over its overwritten block; each
+       segment checks its counters before the next reset
    * - ``+test=qam16``
      - 16-QAM, 3 iterations, noise scale 100, 8 blocks, skew up to 30
      - every LLR including the level bits, the soft mapper for 16-QAM
@@ -299,8 +303,8 @@ The twelve runs take about 5 s of simulation together (each run 0.15 to
 order with the right slot, pass and last-pass qualifiers, every LLR matches,
 the counters, ``STATUS`` and ``BLOCK_PERIOD`` match, the throughput run
 prints ``FIGURE block_cycles 790`` over 46 intervals, and the workloads show
-no overflow (high-water fill 1, ``RING_MIN_SPARE`` 302, ``BLOCK_PERIOD`` 801
-at +200 ppm and 799 at -200 ppm).
+no overflow (high-water fill 1, ``RING_MIN_SPARE`` 302, ``BLOCK_PERIOD`` 800
+at +200 ppm and at -200 ppm, bench on commit ``3e3e77a``).
 
 Mutants
 -------
