@@ -6,7 +6,7 @@ HANDOFF_THREADS ?= 2
 HANDOFF_DB = $(CURDIR)/$(RESULTS)/6_final
 # Each corner with the RC of the kit's OpenRCX rules that sign-off pairs with it
 HANDOFF_CORNERS = ss_100C_1v60:max tt_025C_1v80:nom ff_n40C_1v95:min
-HANDOFF_ENV = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) MACRO_VIEWS=$(CURDIR)/build/flow/macros \
+HANDOFF_ENV = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE) MACRO_VIEWS=$(CURDIR)/build/flow/macros \
   HANDOFF_ODB=$(HANDOFF_DB).odb HANDOFF_OUT=$(HANDOFF) HANDOFF_DIR=$(HANDOFF)
 
 .PHONY: handoff handoff-check

@@ -10,7 +10,7 @@ proc note {message} {
   puts "check-handoff: $message"
 }
 
-foreach name {PDK_ROOT FLOW_HOME HANDOFF_DIR MACRO_VIEWS} {
+foreach name {PDK_ROOT FLOW_HOME HANDOFF_DIR MACRO_VIEWS PYTHON_EXE} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "check-handoff: FAIL: $name is not set"
     exit 1
@@ -124,6 +124,67 @@ if {[catch {
   }
   if {$unlinked} { fail "netlist $netlist has $unlinked instances without a Liberty cell" }
   note "netlist $netlist links: [llength [$block getInsts]] instances"
+
+  # Annotate every connected driver from each corner's parasitics. The plain netlist leaves out
+  # the diodes that the SPEF names, so this runs on the power-aware netlist.
+  if {$link_only ne ""} {
+    set unconnected 0
+    foreach instance [$block getInsts] {
+      foreach iterm [$instance getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+          incr unconnected
+          continue
+        }
+        set loads [llength [$net getBTerms]]
+        foreach other [$net getITerms] {
+          if {[$other isInputSignal]} {
+            incr loads
+            break
+          }
+        }
+        if {!$loads} { incr unconnected }
+      }
+    }
+    # Count the supply ports too, which drive nets that no SPEF holds
+    foreach supply {VDD VSS} {
+      if {[$block findBTerm $supply] ne "NULL"} { incr unconnected }
+    }
+    note "netlist $netlist: $unconnected drivers without a load or on a supply"
+    foreach corner $corners {
+      set spef $dir/${design}_$corner.spef
+      if {![file readable $spef]} continue
+      if {[catch {read_spef $spef} message]} {
+        fail "[file tail $spef] does not read: $message"
+        continue
+      }
+      sta::redirect_string_begin
+      report_parasitic_annotation
+      set report [sta::redirect_string_end]
+      if {![regexp {Found (\d+) unannotated drivers} $report -> bare] ||
+          ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
+        fail "[file tail $spef]: unreadable annotation report"
+      } elseif {$bare != $unconnected || $partial > 0} {
+        fail "[file tail $spef] leaves [expr {$bare - $unconnected}] connected drivers unannotated and $partial in part"
+      } else {
+        note "[file tail $spef] annotates every connected driver"
+      }
+    }
+  }
+
+  # Read the constraints of one mode against the netlist, func here and shift in the second session
+  set mode [expr {$link_only eq "" ? "func" : "shift"}]
+  unset -nocomplain ::env(PINITE_FLOW)
+  set ::clock_tree_built 1
+  if {[catch {
+    read_sdc $dir/${design}_$mode.sdc
+    set_propagated_clock [all_clocks]
+  } message]} {
+    fail "${design}_$mode.sdc does not read against $netlist: $message"
+  } else {
+    note "${design}_$mode.sdc reads against $netlist: clocks [lsort [lmap clock [all_clocks] {get_name $clock}]]"
+  }
 
   # Supply every instance in the power-aware netlist
   if {$link_only ne ""} {
@@ -239,6 +300,51 @@ if {$master eq "NULL"} {
     if {$layer ni $obstructed} { fail "$design.lef has no obstruction on $layer" }
   }
   note "abstract $design.lef: obstructions on [lsort $obstructed]"
+}
+
+# Read the GDS, with the SRAM layouts merged in
+set gds $dir/$design.gds
+if {[file readable $gds]} {
+  set script {
+import sys
+import klayout.db as db
+layout = db.Layout()
+layout.read(sys.argv[1])
+tops = [cell.name for cell in layout.top_cells()]
+print("top", " ".join(tops))
+for name in sys.argv[2:]:
+    cell = layout.cell(name)
+    print("cell", name, 0 if cell is None or cell.bbox().empty() else cell.bbox().area())
+}
+  if {[catch {exec $::env(PYTHON_EXE) -c $script $gds {*}$macros 2>@1} output]} {
+    fail "[file tail $gds] does not read: $output"
+  } else {
+    foreach line [split $output "\n"] {
+      if {[regexp {^top (.*)$} $line -> tops] && $tops ne $design} {
+        fail "[file tail $gds] has top cells '$tops', not $design"
+      }
+      if {[regexp {^cell (\S+) (\S+)$} $line -> name area] && $area == 0} {
+        fail "[file tail $gds] has no layout of $name"
+      }
+    }
+    if {![string match "*top $design*" $output]} { fail "[file tail $gds]: no top cell read" }
+    note "[file tail $gds] reads: top cell $design, SRAM layouts [expr {[regexp -all {cell \S+ [1-9]} $output]}] of [llength $macros]"
+  }
+}
+
+# Read the clock latency table, a row for each corner and clock
+set latency $dir/${design}_clock_latency.txt
+if {[file readable $latency]} {
+  set handle [open $latency]
+  set rows 0
+  foreach line [split [read $handle] "\n"] {
+    if {[regexp {^(\S+)\s+(\S+)\s+\d+(\s+-?[0-9.]+){5}$} $line -> corner clock]} {
+      if {$corner in $corners && $clock in {clk_core lane0_clk lane1_clk lane2_clk lane3_clk reg_clk}} { incr rows }
+    }
+  }
+  close $handle
+  if {$rows != 18} { fail "[file tail $latency] has $rows rows of figures, not 18" }
+  note "[file tail $latency]: $rows rows of figures"
 }
 
 # Read each timing model
