@@ -9,7 +9,21 @@ report_wns
 
 # Give clock pins that the tree builder left on a branch net a leaf buffer of their own.
 # The builder hangs a few registers on its upper levels, where the slew at the slow corner
-# reaches 0.45 ns. Each group of at most 12 pins on one net gets a clkbuf_16 at its centroid.
+# reaches 0.45 ns. The pins of one net are split in halves across their longer side until a
+# group holds at most 8 pins within 60 um, and each group gets a clkbuf_16 at its centroid,
+# moved off any SRAM.
+proc split_pins {placed} {
+  set xs [lsort -real [lmap item $placed {lindex $item 0}]]
+  set ys [lsort -real [lmap item $placed {lindex $item 1}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  set limit [expr {60 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  if {[llength $placed] <= 8 && max($width, $height) <= $limit} { return [list $placed] }
+  set placed [lsort -real -index [expr {$width >= $height ? 0 : 1}] $placed]
+  set half [expr {[llength $placed] / 2}]
+  return [concat [split_pins [lrange $placed 0 [expr {$half - 1}]]] [split_pins [lrange $placed $half end]]]
+}
+
 set block [ord::get_db_block]
 set leaf_slew $::env(PINITE_LEAF_SLEW)
 set slow_pins [dict create]
@@ -27,21 +41,18 @@ dict for {net pins} $slow_pins {
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     lappend placed [list $x $y $pin]
   }
-  set placed [lsort -real -index 0 $placed]
-  set groups [expr {int(ceil([llength $placed] / 12.0))}]
-  set size [expr {int(ceil(double([llength $placed]) / $groups))}]
-  for {set first 0} {$first < [llength $placed]} {incr first $size} {
-    set chunk [lrange $placed $first [expr {$first + $size - 1}]]
+  foreach group [split_pins $placed] {
     set sum_x 0.0
     set sum_y 0.0
     set loads {}
-    foreach item $chunk {
+    foreach item $group {
       lassign $item x y pin
       set sum_x [expr {$sum_x + $x}]
       set sum_y [expr {$sum_y + $y}]
       lappend loads $pin
     }
-    set location [list [expr {$sum_x / [llength $chunk] / [$block getDbUnitsPerMicron]}] [expr {$sum_y / [llength $chunk] / [$block getDbUnitsPerMicron]}]]
+    lassign [clear_of_macros [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]] x y
+    set location [list [expr {$x / [$block getDbUnitsPerMicron]}] [expr {$y / [$block getDbUnitsPerMicron]}]]
     insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins $loads -net $net \
       -buffer_name clock_leaf_$leaf_buffers -location $location
     incr leaf_buffers
