@@ -31,3 +31,4 @@ h4ext static IR drop (base with the grid of 57e9de2 rebuilt),57e9de2,IR drop on 
 fence1 (regions in the floorplan),953f6cd,global placement failed (GPL-0304),,,,,,7757115,
 fence2 (regions after global placement),953f6cd,detailed placement failed (DPL-0033; repair 2132 s),,,,,,7757115,
 m1 (repair margins 40/25),06b1736,placement,-1.918,-37.03,,,,7757115,
+cts2 (clock trunk) clock tree stage,373414d,clock tree and shift-mode hold repair (4_cts.odb); placed ss clk_core mean 3.63 ns skew 0.41 ns; clock-pin slew 84 ps tt,-0.08,-0.21,0.05,,,7757115,
