@@ -822,22 +822,33 @@ Clock trees
 ~~~~~~~~~~~
 
 The ``clk_core`` tree starts at the south pin and reaches every core-domain
-register and every macro clock pin in use, about 9,000 flops (planned). Its insertion delay
+register and every macro clock pin in use, about 8,200 flops. Its insertion delay
 must lie between 3.2 and 3.5 ns at ``ss_100C_1v60``, with a delay padded at
 the root if the natural tree is shorter, and its skew must be at most 0.6 ns,
 both measured at every register and macro clock pin. The port budgets count
 from the mean clock arrival at the port registers, and this matches the
 decoder's register clock only while the two trees are balanced.
 
-The tree is built in three steps. The SRAM clock pins and the clock muxes'
-test inputs are taken off ``clk_core`` while the tree builder runs, so that
-its macro tree carries only the four branch clock gates, and each pin is then
-hung on the nearest register leaf. A ``clkbuf_16`` beside the south pin
-drives the trunk. Finally every group of sinks that arrives more than 0.40 ns
-before the late end of the tree gets delay cells ahead of its leaf buffer
-(``flow/scripts/clock_balance.tcl``). The balancing only adds delay, so the
-insertion delay is set by the builder's register tree, which at this core
-size has seven levels of ``clkbuf_16``.
+The top of the tree is placed by ``flow/scripts/clock_trunk.tcl`` before the
+tree builder runs, because a builder's H-tree over the whole 3.5 by 2.2 mm
+core gives seven or eight levels of ``clkbuf_16`` at about 0.4 ns each. The
+free ``clk_core`` registers are split into ten regions of about 300 sinks on
+their placed locations, and each region gets a ``clkbuf_16`` tap at its
+median location. A chain of ``clkbuf_16`` runs from a root buffer beside the
+south pin to each tap, with a repeater every 1,200 um at most, kept clear of
+the SRAMs. Each branch clock gate is moved to the middle of its registers and
+driven by a chain of its own, and each SRAM clock pin and clock-mux test input
+gets a chain of its own from a second root buffer. The tree builder then
+builds only the trees below the taps and gates, with leaf clusters of at most
+12 sinks within 50 um.
+
+After the builder, every register clock pin still over 0.12 ns of slew at
+``ss_100C_1v60`` gets a ``clkbuf_16`` leaf of its own for at most 8 pins
+within 60 um, which holds every clock pin under the 150 ps clock-pin slew
+limit with margin. Early taps and chains are then delayed as a whole, every
+group of sinks that arrives more than 0.40 ns before the late end of the tree
+gets delay cells ahead of its leaf buffer (``flow/scripts/clock_balance.tcl``),
+and the root is padded only while the mean is below the window.
 
 Each lane clock drives a small tree in the lane strip with insertion delay at
 most 3.0 ns and skew at most 0.5 ns, which the lane receivers' budget assumes.
