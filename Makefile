@@ -129,4 +129,5 @@ clean-flow:
 
 # Project checks beside signoff
 include scripts/own_checks.mk
+include flow/eco.mk
 include flow/handoff.mk

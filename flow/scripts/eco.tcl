@@ -1,0 +1,184 @@
+# Pinite-TEQ post-route ECO
+
+set start [clock seconds]
+proc progress {message} {
+  puts [format "eco: %s (%d s)" $message [expr {[clock seconds] - $::start}]]
+}
+
+# Read both corners
+set kit_lib $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+define_corners slow fast
+read_liberty -corner slow $kit_lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_liberty -corner fast $kit_lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+foreach lib [glob $::env(MACRO_VIEWS)/*_TT_1p8V_25C.lib] {
+  read_liberty -corner slow $lib
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_IN)
+set block [ord::get_db_block]
+source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
+progress "read [llength [$block getInsts]] instances from $::env(ECO_IN)"
+
+# Extract each corner with the kit's own rules, maximum RC for slow and minimum RC for fast, in a
+# report session only. Extraction reorders the wires of every net, and detailed routing then
+# stops on some of them (DRT-1010), so a repair session reads the report session's SPEF instead.
+# The placement estimate is made first only so that the resizer estimates the nets that it
+# changes from their pins. Every unchanged net keeps its extracted parasitics.
+estimate_parasitics -placement
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+if {$::env(ECO_OUT) eq ""} {
+  define_process_corner -ext_model_index 0 X
+  foreach corner {slow fast} rules {max min} {
+    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $::env(ECO_WORK)/$corner.spef
+    read_spef -corner $corner $::env(ECO_WORK)/$corner.spef
+  }
+  progress "extracted both corners"
+} else {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_WORK)/$corner.spef
+  }
+  progress "read the parasitics of both corners"
+}
+
+# Read the mode's constraints on the built tree. OpenSTA can't unset an input delay that has a
+# reference pin, so each session holds one mode and make runs the modes in turn.
+set mode $::env(PINITE_ECO_MODE)
+set ::clock_tree_built 1
+read_sdc $::env(PINITE_CONSTRAINTS)/pinite_teq_$mode.sdc
+set_propagated_clock [all_clocks]
+
+# Report timing and electrical checks of the loaded mode
+proc report_mode {label} {
+  foreach corner {slow fast} {
+    puts [format "eco: %s %s %s setup %.3f ns hold %.3f ns" $label $::mode $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
+  }
+  puts [format "eco: %s %s setup violations %d hold violations %d slew %d capacitance %d" $label $::mode \
+    [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  report_tns
+}
+
+# Report the mode as read, and stop here in a report session
+report_mode $::env(ECO_LABEL)
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay min -group_path_count 3 -format end
+report_check_types -max_slew -max_capacitance -violators -digits 3 > $::env(ECO_WORK)/${mode}_$::env(ECO_LABEL)_slew_cap.rpt
+if {$::env(ECO_OUT) eq ""} {
+  progress "done"
+  exit
+}
+
+# Record every net's pins, so that the nets whose pins move or change can be rerouted
+proc net_signatures {} {
+  set signatures [dict create]
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Take out the fill and record the placement
+remove_fillers
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set before [net_signatures]
+progress "recorded [dict size $before] nets"
+
+# Repair slew, capacitance, setup and hold in the functional mode with the flow's margins, and hold
+# in scan shift. The slew and capacitance margins cover the nets that the resizer splits, which are
+# timed on placement estimates until they are routed and extracted again.
+if {$mode eq "func"} {
+  repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
+  progress "repaired slew and capacitance"
+  repair_timing -setup -setup_margin 0.0 -match_cell_footprint -verbose
+  progress "repaired setup"
+}
+repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
+progress "repaired hold"
+report_mode repaired
+
+# Lock the cells that the repair left alone, so that only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+progress "locked [llength $locked] unchanged cells"
+
+# Legalize the new and resized cells with the tie cell padding. Its check fails where the
+# antenna repair after routing put a diode beside a tie cell, which this stage leaves in place,
+# so the placement is checked again without the padding.
+source $::env(FLOW_SCRIPTS_DIR)/conb_padding.tcl
+if {[catch {detailed_placement} message]} {
+  puts "eco: $message"
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+progress "legalized"
+
+# Remove the wires of every net whose pins changed or moved
+set after [net_signatures]
+set changed {}
+dict for {name pins} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+    lappend changed $name
+  }
+}
+set destroyed 0
+foreach name $changed {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+progress "[llength $changed] nets changed, wires of $destroyed removed"
+
+# Route in detail and fill once both modes are repaired
+if {$::env(ECO_ROUTE)} {
+  # Route globally again, so that every net has guides that reach its pins. The incremental
+  # global router stops with GRT-0703 on the routed database, whose guides miss some pins.
+  source $::env(FLOW_SCRIPTS_DIR)/pre_global_route.tcl
+  global_route -allow_congestion -verbose
+  progress "routed globally"
+
+  # Route in detail
+  set route_args [list -output_drc $::env(ECO_REPORTS)/5_4_eco_drc.rpt -or_seed 1 -verbose 1]
+  detailed_route {*}$route_args
+  progress "routed in detail"
+
+  # Repair antennas while violations remain
+  set rounds 0
+  while {[check_antennas] > 0 && $rounds < 3} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+    progress "antenna round $rounds routed"
+  }
+  check_antennas -report_file $::env(ECO_REPORTS)/5_4_eco_antennas.log
+
+  # Fill and connect supplies
+  filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+  global_connect
+  check_placement -verbose
+}
+write_db $::env(ECO_OUT)
+progress "wrote $::env(ECO_OUT)"
