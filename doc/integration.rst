@@ -1,84 +1,170 @@
 Pinite-TEQ integration
 ======================
 
-Pinite-TEQ is delivered as one hard block, ``pinite_teq``, placed between the
-four lane receivers on its west side and the turbo decoder on its east side.
-It runs on a 75 MHz core clock, takes four asynchronous lane clocks and an
-asynchronous register clock, and contains ten SRAM macros. The behaviour at
-the ports is defined in ``doc/specification.rst`` and ``doc/interface.rst``.
+Pinite-TEQ is delivered as one flat hard block, ``pinite_teq``, for the
+sky130 high-density cells. It sits between the four lane receivers on its
+west side and the turbo decoder on its east side, runs on a 75 MHz core
+clock, takes four asynchronous lane clocks and an asynchronous register
+clock, and contains ten SRAM macros. What the ports do is specified in
+``doc/interface.rst``, and the clocking and reset behaviour in
+``doc/specification.rst``.
+
+The figures on this page come from run ``base``, the routed database
+``build/flow/results/sky130hd/pinite_teq/base/6_final.odb`` (written on
+24 December 2026 at 14:59 UTC), and from the views that ``make handoff``
+built from it with the scripts of commit ``2a4c8dd`` (recorded in
+``runs/handoff_base.rst``). The design is not signed off yet (see
+the README), so treat them as the current hand-off, not the final one.
 
 Hand-off views
 --------------
+
+``make handoff`` writes every view into ``build/handoff/`` from the final
+routed database of the variant that you name. Nothing in that folder is
+committed.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - File
      - Contents
    * - GDS
-     - the routed block with the ten macros
+     - ``pinite_teq.gds``
+     - the routed block with the ten SRAM layouts merged in
    * - LEF
-     - the abstract, with pins, obstructions and the supply pins on met5
+     - ``pinite_teq.lef``
+     - the abstract, with every pin on its edge and layer as placed, the
+       ``VDD`` and ``VSS`` pins on the met5 straps, and obstructions over the
+       whole block on li1 to met5
    * - Liberty
-     - a timing model of the block for ``ss_100C_1v60``, ``tt_025C_1v80`` and
-       ``ff_n40C_1v95``
+     - ``pinite_teq_ss_100C_1v60.lib``, ``pinite_teq_tt_025C_1v80.lib``,
+       ``pinite_teq_ff_n40C_1v95.lib``
+     - a timing model of the block at each corner, in mode ``func``
    * - netlist
-     - the final Verilog netlist after scan insertion
+     - ``pinite_teq.v``, ``pinite_teq_pwr.v``
+     - the final netlist, plain and with supply connections
    * - SPEF
-     - parasitics of the routed block at each corner
+     - ``pinite_teq_CORNER.spef``
+     - parasitics of the routed block at each of the three corners
    * - SDC
-     - ``pinite_teq_func.sdc`` for mode ``func`` and ``pinite_teq_shift.sdc``
-       for mode ``shift``
+     - ``pinite_teq_func.sdc``, ``pinite_teq_shift.sdc``
+     - the block's constraints for modes ``func`` and ``shift``
+   * - clock latency
+     - ``pinite_teq_clock_latency.txt``
+     - insertion delay and skew of every clock at each corner
    * - west pin order
-     - ``pinite_teq_west_pins.csv``, one row for each lane pin with its lane
-       and its position on the west edge in um
+     - ``pinite_teq_west_pins.csv``
+     - the lane pins in order along the west edge, as committed in
+       ``doc/generated/``
 
-The views are built under ``build/`` from the checkout and the installed
-tools. The Makefile builds the GDS (``make gds``), and its target for the
-other hand-off views is planned. The routed database, GDS, SPEF and netlist
-are build results and are not committed.
+Each Liberty model was written by ``write_timing_model`` in an OpenROAD
+session of its own, with only that corner's cell library and parasitics
+loaded, so a fast model never carries the slow clock-to-output. The models
+were written from ``pinite_teq_func.sdc`` without its ``set_driving_cell``,
+so no arc counts a driving cell and your chip-level timing applies the real
+driver. The SDC's derates (5% on cells and nets, 10% on the SRAMs) were
+in force. The arcs include the block's clock insertion delay. The models list
+``VDD`` and ``VSS`` as pins without arcs.
 
-The supply nets are ``VDD`` and ``VSS``, with their pins on the block's met5
-straps. The block routes signals on met1 to met5, so chip-level signals must
-go around it.
+Each model holds one clock-to-output table for each output and does not tell
+the early path from the late one, so a hold check at the chip level that
+reads the models can be optimistic. Time hold across the block's boundary
+flat, with the netlist and the SPEF. Mode ``shift`` has no model either, so
+you time scan shift the same way with ``pinite_teq_shift.sdc``.
 
-Power feed
-----------
+The plain netlist leaves out fill, tap and diode cells, as the flow's own
+final netlist does. The power-aware netlist keeps the diodes and the decap
+cells and leaves out only fill and taps, which have no Liberty cell. The
+SPEF files were extracted by OpenRCX with the kit's rules for maximum RC at
+``ss_100C_1v60``, nominal RC at ``tt_025C_1v80`` and minimum RC at
+``ff_n40C_1v95``, the same pairing that sign-off uses. Read the SPEF with the
+power-aware netlist, because the SPEF names the antenna diodes. Against the
+plain netlist, 509 nets of run ``base`` lose part of their network at a
+missing diode.
 
-The chip's grid feeds the block only at its west and east edges. Every met5
-strap of ``VDD`` and ``VSS`` runs from x = 0 to x = 3,541.08 um, and you must
-join each strap at both ends with a met5 strap of the chip's, 1.6 um wide and
-on the same centre line. The block uses met5 for signals, so no chip strap may
-cross it, and the north and south edges have no supply pins.
+Outline and pins
+----------------
+
+The die is 3,541.08 um east-west by 2,224.96 um north-south, with its origin
+at the south-west corner (run ``base``). Signals use met1 to met5 over the
+whole block, so chip-level routing must go around it. The supply pins ``VDD``
+and ``VSS`` are the block's horizontal met5 straps, and the section on the
+power feed says how to join them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Net
-     - Strap centres
-     - Straps
-   * - ``VDD``
-     - y = 38.08 + 27.2 k um, k = 0 to 80
-     - 81
-   * - ``VSS``
-     - y = 24.48 + 27.2 k um, k = 0 to 80
-     - 81
+   * - Ports
+     - Edge
+     - Layer
+     - Position (run ``base``)
+   * - ``laneN_*``
+     - west
+     - met3
+     - four groups of 24 pins between y = 105.06 and 2,115.82 um
+   * - ``llr_*`` and ``apr_*``
+     - east
+     - met3
+     - ``llr_*`` going north and ``apr_*`` going south from the middle,
+       y = 937.38 to 1,302.54 um
+   * - ``reg_*``
+     - north
+     - met2
+     - east half, x = 2,346.69 to 2,954.81 um
+   * - ``clk_core``, ``core_rst_n``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``
+     - south
+     - met2
+     - ``clk_core`` at x = 1,770.77 um, the reset, test and ``scan_in`` pins
+       west of it and ``scan_out`` east of it, x = 1,580.33 to 1,930.39 um
 
-Sign-off computes the static IR drop with ideal supplies at exactly these 324
-strap ends (x = 0.8 and 3,540.28 um), with each SRAM at 3 mW above its Liberty
-power. On the routed database of run ``base``, with its grid rebuilt by the
-``flow/scripts/pdn.tcl`` of ``57e9de2``, the drop was 7.04 mV (0.39%) on
-``VDD`` and 7.00 mV (0.39%) on ``VSS``, against the specification's limit of
-3% of 1.80 V for each rail (``runs/ir_base.rst``). It is largest in the
-middle of the block, farthest from both edges, around x = 1,968 um and
-y = 1,161 um. The chip's own drop up to the strap ends adds to the block's,
-so size the chip's grid for the share of the supply tolerance that is left
-above the block.
+West pin order
+--------------
+
+Each lane's pins face the two ring macros of its branch, lane 0 northmost.
+Within a lane the pins run from north to south in this order, about 10.2 um
+apart on the met3 tracks:
+
+``laneN_valid``, ``laneN_marker``, ``laneN_data[19]`` down to
+``laneN_data[0]``, ``laneN_rst_n``, ``laneN_clk``
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane
+     - Northmost pin (``laneN_valid``)
+     - Southmost pin (``laneN_clk``)
+   * - 0
+     - y = 2,115.82 um
+     - y = 1,885.30 um
+   * - 1
+     - y = 1,467.10 um
+     - y = 1,237.26 um
+   * - 2
+     - y = 983.62 um
+     - y = 753.78 um
+   * - 3
+     - y = 335.58 um
+     - y = 105.06 um
+
+``doc/generated/pinite_teq_west_pins.csv`` gives every pin with its lane and
+the y coordinate of its centre. It is written by ``flow/scripts/pins.tcl`` in
+the floorplan and copied by ``make pin-order``. Sign-off compares the
+committed copy with the one that the floorplan writes.
+
+Place each lane receiver level with its lane's group and route its outputs
+to the pins in this order, so that the 24 wires of a lane run side by side
+without crossing and stay clear of the other lanes. Drive each lane's data,
+valid and marker from registers on that lane's own recovered clock, and send
+that clock to ``laneN_clk`` of the same lane. Never swap lanes at the
+boundary, because each lane feeds its own branch and ring macros. Keep the
+wires short enough that the input budget below holds at the slow corner.
 
 Clocks
 ------
 
-All clocks are asynchronous to each other. You must provide the following.
+The clocks are asynchronous to each other.
 
 .. list-table::
    :header-rows: 1
@@ -86,160 +172,287 @@ All clocks are asynchronous to each other. You must provide the following.
    * - Port
      - Frequency
      - Source
-     - Notes
    * - ``clk_core``
-     - 75 MHz, 25 MHz in ``shift``
+     - 75 MHz in ``func``, 25 MHz in ``shift``
      - chip clock generator
-     - the tree inside the block has 3.2 to 3.5 ns of insertion delay at the
-       slow corner, with at most 0.6 ns of skew
    * - ``lane0_clk`` to ``lane3_clk``
      - 24 MHz +/- 200 ppm
      - lane receiver CDRs
-     - each tree has at most 3.0 ns of insertion delay and 0.5 ns of skew
    * - ``reg_clk``
      - 50 MHz
      - host interface
-     -
+
+The block's own trees give the following insertion delays, from the clock
+port to every register and SRAM clock pin, each pin taken midway between its
+early and late arrival (run ``base``, ``make handoff``, in
+``pinite_teq_clock_latency.txt``). Scan lockup latches are left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Pins
+     - Earliest (ns)
+     - Mean (ns)
+     - Latest (ns)
+     - Skew (ns)
+   * - ``clk_core``
+     - ``ss_100C_1v60``
+     - 7,252
+     - 3.708
+     - 3.993
+     - 4.311
+     - 0.603
+   * - ``clk_core``
+     - ``ff_n40C_1v95``
+     - 7,252
+     - 1.392
+     - 1.479
+     - 1.598
+     - 0.206
+   * - ``lane0_clk`` to ``lane3_clk``
+     - ``ss_100C_1v60``
+     - 208 each
+     - 1.144
+     - 1.173 to 1.219
+     - 1.237
+     - 0.032 to 0.060
+   * - ``lane0_clk`` to ``lane3_clk``
+     - ``ff_n40C_1v95``
+     - 208 each
+     - 0.422
+     - 0.439 to 0.455
+     - 0.463
+     - 0.016 to 0.027
+   * - ``reg_clk``
+     - ``ss_100C_1v60``
+     - 80
+     - 0.976
+     - 0.986
+     - 0.995
+     - 0.019
+   * - ``reg_clk``
+     - ``ff_n40C_1v95``
+     - 80
+     - 0.361
+     - 0.366
+     - 0.371
+     - 0.010
 
 The port budgets count from the mean clock arrival at the block's port
-registers. For them to hold at the decoder, the decoder's ``clk_core`` tree
-must be balanced with the block's, with its registers in the same 3.2 to
-3.5 ns window at the slow corner. The lane receivers' budget assumes the lane
-trees above.
+registers. For them to hold at the decoder, balance the decoder's
+``clk_core`` tree with the block's, so that the decoder's registers see a
+mean insertion of 3.99 ns at ``ss_100C_1v60`` and 1.48 ns at
+``ff_n40C_1v95``. Note that the slow-to-fast ratio of the block's tree is
+2.7, so a tree built from other cells or wire lengths will match at one
+corner only. The specification's window for ``clk_core`` is 3.2 to 3.5 ns
+with 0.6 ns of skew at ``ss_100C_1v60``. Run ``base`` misses the window by
+0.49 ns and reaches 0.603 ns of skew with maximum-RC parasitics, so balance
+the decoder to the measured figures above and not to the window.
+
+The lane trees are within the 3.0 ns and 0.5 ns that the lane receivers'
+budget assumes, at both corners. ``reg_clk`` has no target of its own.
+
+Port budgets
+------------
+
+The SDC of each mode applies these budgets, counted from the mean clock
+arrival at the block's port registers. An input delay is the time that your
+logic takes from its register's clock edge to the pin, and an output delay
+is the time that it needs from the pin to its register, setup included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Mode
+     - Clock
+     - Input delay, min and max (ns)
+     - Output delay, min and max (ns)
+   * - ``laneN_valid``, ``laneN_data``, ``laneN_marker``
+     - ``func``
+     - rising ``laneN_clk``
+     - 2.0 and 18.0
+     -
+   * - ``llr_*``
+     - ``func``
+     - ``clk_core``
+     -
+     - 0.0 and 6.0
+   * - ``apr_*``
+     - ``func``
+     - ``clk_core``
+     - 0.0 and 6.7
+     -
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - ``func``
+     - ``reg_clk``
+     - 0.0 and 8.0
+     -
+   * - ``reg_ack``, ``reg_rdata``
+     - ``func``
+     - ``reg_clk``
+     -
+     - 0.0 and 8.0
+   * - ``scan_in``, ``scan_out`` (idle)
+     - ``func``
+     - ``clk_core``
+     - 0.0 and 10.0
+     - 0.0 and 10.0
+   * - ``scan_in``, ``scan_out``
+     - ``shift``
+     - ``clk_core`` at 40 ns
+     - 0.0 and 10.0
+     - 0.0 and 10.0
+
+Every input is timed with a ``sky130_fd_sc_hd__buf_2`` driver and every
+output with a 20 fF load. A weaker driver or a larger load at the chip level
+must be timed again with the block's Liberty model.
+
+The reset ports are asynchronous. Each must reach its reset synchronizers
+within 13.333 ns, and hold and removal from the port are not timed. In
+``shift`` the functional inputs, ``reg_clk`` and the lane clock ports are held
+at 0 by case analysis, and the functional outputs are bounded only by one
+functional core period from their register's clock pin, because nothing
+samples them during shift.
 
 Resets
 ------
 
-Every reset is active low, may be asserted at any time and is released inside
-the block through a reset synchronizer. Hold each one low for at least its
-minimum length.
+Every reset port is active low. It may be asserted at any time, asserts
+asynchronously and is released inside the block through a two-flop reset
+synchronizer in each domain that it clears. No port accepts a transfer while
+the logic behind it is in reset. Hold each reset low for at least its
+minimum length, which is three periods of the slowest clock that it must
+reach.
 
 .. list-table::
    :header-rows: 1
 
    * - Port
      - Minimum length
-     - Effect outside its own domain
+     - Meanwhile
    * - ``core_rst_n``
      - 125 ns
-     - lane words, a priori words and register requests are not taken
+     - lane words and a priori words are dropped, register requests are not
+       acknowledged, ``llr_valid`` is low
    * - ``laneN_rst_n``
      - 125 ns
-     - the block still filling on branch N is discarded, everything else goes
-       on
+     - the other branches, the register port and the decoder links go on,
+       and the blocks that branch N has not completed are discarded
    * - ``reg_rst_n``
      - 60 ns
-     - the core finishes an access that it has begun
+     - ``reg_ack`` is low and requests are ignored, but the core finishes an
+       access that it has begun
 
-While lane N is held in reset for a long time, clear its branch in ``BRANCH_ENABLE`` so that
-the other three branches keep producing blocks.
+The core leaves reset on the second ``clk_core`` edge after ``core_rst_n``
+rises, and an a priori word sampled on either of those two edges is dropped.
+The core reset also works while ``clk_core`` is stopped.
 
-Test mode
----------
+While lane N is held in reset for a long time, clear its bit in
+``BRANCH_ENABLE`` so that the other three branches keep producing blocks. A
+write that was under way when ``reg_rst_n`` asserted may or may not have been
+performed, so read the register back if it matters.
 
-The block has two timed modes, ``func`` and ``shift``. For scan shift the
-tester must do the following.
+Test mode and scan
+------------------
 
-- Hold ``test_mode`` at 1 for the whole test, and set ``scan_en`` to 1 while
-  shifting.
-- Clock ``clk_core`` at 25 MHz. It then clocks every flop through the block's
-  clock muxes, and the lane clocks and ``reg_clk`` are ignored.
-- Hold every reset port high, because the reset synchronizers pass their
-  ports straight through while ``test_mode`` is 1.
-- Drive ``scan_in[15:0]`` and read ``scan_out[15:0]``, one port for each of
-  the 16 chains, within the 10 ns budgets of the shift SDC.
-
-Capture (``test_mode`` at 1, ``scan_en`` at 0) is not timed as a mode of its
-own. Paths inside each domain are timed in ``func``, but paths that cross
-between domains become synchronous under the test clock and are timed in
-neither mode. Mask the flops that capture across a crossing (the first stages
-of the synchronizers). The lane domains are timed at 41.658 ns, so apply
-capture pulses at 24 MHz or slower.
-
-Keep ``test_mode`` at 0 in functional operation. It is static and is not
-timed as a signal.
-
-Decoder links
--------------
-
-Both decoder links are valid-only streams on ``clk_core`` with no
-backpressure. The decoder must take every word that it is sent.
-
-The block sends one pass of 256 LLR words at a time, with ``llr_valid`` high
-for 256 consecutive cycles. ``llr_first`` marks symbol 0 of every pass, and
-``llr_block``, ``llr_pass`` and ``llr_last_pass`` are valid with every word.
-Your decoder must use ``llr_pass`` and ``llr_last_pass``, because a fallback
-pass can change the order in which the two block slots appear. Two blocks
-alternate between the demodulator and the decoder, one in each slot.
-
-After every pass that is not the block's last, the decoder returns 256 a
-priori words in symbol order, the first with ``apr_first`` high and
-``apr_block`` naming the slot. The rules are:
-
-- Start the stream after the last LLR word of the pass, and finish it before
-  the next pass of that slot starts, which is at least 263 cycles after the
-  last LLR word.
-- Send no word beyond symbol 255 and no stream for a block's last pass.
-
-Words that arrive while their slot is running a pass after its first, words
-beyond symbol 255 and words before the first ``apr_first`` after a core reset
-are dropped and counted in ``APR_ERRORS``.
-
-The pass latency is fixed at 8 core cycles from the read address of a symbol
-to its LLR in the ``llr_data`` register, so LLRs leave in a regular pattern of
-263, 263 and 264 cycles between pass starts while blocks are waiting.
-
-Register port
--------------
-
-The register port is a four-phase request and acknowledge handshake on
-``reg_clk``, described under Register handshake in ``doc/interface.rst``. The
-host sets ``reg_write``, ``reg_addr`` and ``reg_wdata``, raises ``reg_req``,
-waits for ``reg_ack``, reads ``reg_rdata`` while ``reg_ack`` is high, lowers
-``reg_req`` and waits for ``reg_ack`` to fall. Each access crosses into the
-core and back, so it takes several cycles of both clocks. No request is
-acknowledged while ``core_rst_n`` is low.
-
-Port timing
------------
-
-The block's SDC applies these budgets, counted from the mean clock arrival at
-its port registers. The outside budget is what your logic may use between its
-own register and the pin, setup and hold included.
+Every flop is on one of 16 scan chains from ``scan_in[i]`` to
+``scan_out[i]``. In run ``base`` twelve chains hold 508 flops and four hold
+507, with 12 lockup latches (``sky130_fd_sc_hd__dlxtn_1``) where a chain
+passes between clock trees. Every chain starts and ends on a ``clk_core``
+flop.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Clock
-     - Outside budget
-   * - ``laneN_valid``, ``laneN_data``, ``laneN_marker``
-     - rising ``laneN_clk``
-     - the data changes no earlier than 2.0 ns and is stable by 18.0 ns after
-       the edge
-   * - ``llr_*``
-     - ``clk_core``
-     - at most 6.0 ns from the pin to the decoder's register
-   * - ``apr_*``
-     - ``clk_core``
-     - at most 6.7 ns and at least 0.0 ns from the decoder's register to the
-       pin
-   * - ``reg_*``
-     - ``reg_clk``
-     - at most 8.0 ns and at least 0.0 ns each way
-   * - ``scan_in``, ``scan_out``
-     - ``clk_core`` in ``shift``
-     - at most 10.0 ns and at least 0.0 ns each way
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocking
+     - Timed
+   * - functional
+     - 0
+     - 0
+     - each domain on its own clock
+     - yes (``func``)
+   * - scan shift
+     - 1
+     - 1
+     - every flop on ``clk_core`` at 25 MHz through the block's clock muxes
+     - yes (``shift``)
+   * - scan capture
+     - 1
+     - 0
+     - every flop on ``clk_core``
+     - no
 
-Every input is timed with a ``sky130_fd_sc_hd__buf_2`` driver and every
-output with a 20 fF load. A stronger driver or a larger load at the chip
-level must be timed again with the block's Liberty.
+Keep ``test_mode`` at 0 in functional operation. It is static and is not
+timed as a signal. During shift, hold every reset port high, because each
+reset synchronizer passes its port straight through while ``test_mode`` is
+1, and hold the functional inputs still.
+
+Capture is not timed as a mode of its own. Paths inside each domain are
+timed in ``func``, but paths that cross between domains become synchronous
+under the test clock and are timed in neither mode. Mask the flops that
+capture across a crossing (the first stages of the synchronizers), and apply
+capture pulses at 24 MHz or slower, because the lane domains are timed at
+41.658 ns.
 
 Estimates
 ---------
 
-The kit has only a typical Liberty view of the two SRAM macros. Every timing
-figure that passes through a macro is therefore timed with that view and a
-10% derate at the slow and fast corners, and is an estimate. This includes
-the arcs through the macros in the block's own Liberty. The static IR drop
-counts each SRAM at 3 mW above its Liberty power.
+The kit has only a typical Liberty view of the two SRAM macros, so every
+corner times them with that view and a further 10% derate. Each figure that
+includes a macro's delay, timing check or pin load is therefore an estimate:
+
+- the block's internal setup and hold through the macros, and the half-cycle
+  budget from a macro's read data to its register
+- the ``clk_core`` insertion and skew above, which include the 20 SRAM clock
+  pins and their typical pin loads
+- the SRAM power in the static IR drop, which counts each macro at 3 mW above
+  its Liberty power
+
+In run ``base`` no timing path runs from an input port to a macro pin or from
+a macro to an output port, so the port arcs of the Liberty models rest on
+cell views only, apart from the clock insertion that they include.
+
+Rebuilding the views
+--------------------
+
+Every view is rebuilt from a clean checkout with the installed tools.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Command
+   * - routed database and GDS
+     - ``make flow FLOW_VARIANT=base``, several hours
+   * - every hand-off view in ``build/handoff/``
+     - ``make handoff FLOW_VARIANT=base``, 10 min 25 s at 2 threads on run
+       ``base``
+   * - read-back of ``build/handoff/`` alone
+     - ``make handoff-check``
+   * - west pin order in ``doc/generated/``
+     - ``make floorplan`` and then ``make pin-order``
+
+``make handoff`` reads only the variant's ``6_final.odb`` and
+``6_final.gds``, and stops if either is missing. It writes its logs and the
+derived model constraints into ``build/handoff/work/``. At the end it reads
+every view back with ``scripts/check_handoff.tcl``, which fails on any of
+the following:
+
+- a missing or empty view
+- a LEF port, Liberty pin or netlist port that the port list of the RTL top
+  doesn't have, or the other way round
+- a LEF pin off its planned edge or layer or off the committed west pin
+  order, or a LEF without obstructions on met1 to met5
+- a Liberty model without setup and hold arcs from each clock to its inputs
+  and a clock-to-output arc to each output, or with a clock-to-output that
+  doesn't fall from the slow to the fast corner
+- a netlist that doesn't link against the cell and SRAM libraries, or an
+  instance of the power-aware netlist off ``VDD`` or ``VSS``
+- a SPEF that leaves a connected driver unannotated, an SDC that doesn't read
+  against the netlist, or a GDS without its top cell and SRAM layouts
