@@ -36,7 +36,9 @@ floorplan: views
 place: views
 	$(ORFS) place
 
-ci-place: place report-place
+# Global placement with the scan chains stitched, which continuous integration judges
+ci-place: views
+	$(ORFS) $(WORK)/results/sky130hd/pinite_teq/$(FLOW_VARIANT)/3_3_place_gp.odb
 
 cts: views
 	$(ORFS) cts
@@ -94,7 +96,7 @@ check-floorplan:
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff-early
 
-# Every stage to GDS, in order, with the shift hold repairs between them
+# Every stage to GDS, in order, with the shift hold repairs between them and the ECO after routing
 flow: views
 	$(ORFS) synth
 	$(ORFS) floorplan
@@ -102,11 +104,17 @@ flow: views
 	$(MAKE) cts
 	$(MAKE) grt
 	$(MAKE) route
+	$(MAKE) eco
 	$(MAKE) gds
 
+# Sign-off, the project's own checks and the hand-off views, all run, failing at the end if any failed
 signoff: flow
-	$(SIGNOFF) run $(CONFIG) --out build/signoff-full
-	$(MAKE) own-checks OWN_CHECKS_FINAL=1
+	@failed=""; \
+	$(SIGNOFF) run $(CONFIG) -D variant=$(FLOW_VARIANT) -j $(NUM_CORES) --out build/signoff-full || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECKS_FINAL=1 || failed="$$failed own-checks"; \
+	$(MAKE) --no-print-directory handoff || failed="$$failed handoff"; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "make signoff: PASS"
 
 # Trial synthesis at each tap count, with the package copied and changed in the build folder
 synth-taps:
@@ -117,12 +125,20 @@ synth-taps:
 	  $(MAKE) synth FLOW_VARIANT=taps$$taps PINITE_PACKAGE=$(CURDIR)/build/flow/taps$$taps/pinite_teq_pkg.sv || exit 1; \
 	done
 
-# Continuous integration
+# Continuous integration: the sign-off subset beside the flow through global placement, then the
+# early check and the floorplan check on the placed database
+CI_FUNCTION_THREADS ?= 7
 ci:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff-ci-function
-	$(MAKE) ci-place
-	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/3_place.odb --out build/signoff-ci-early
-	$(MAKE) check-floorplan
+	@mkdir -p build
+	@( $(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_THREADS) \
+	    --out build/signoff-ci-function > build/ci-function.log 2>&1; echo $$? > build/ci-function.rc ) & \
+	$(MAKE) --no-print-directory ci-place; place=$$?; \
+	wait; \
+	echo "ci: sign-off subset"; tail -n 40 build/ci-function.log; \
+	test "$$(cat build/ci-function.rc)" = 0 || { echo "ci: FAIL: sign-off subset"; exit 1; }; \
+	test $$place = 0 || { echo "ci: FAIL: flow through global placement"; exit 1; }
+	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff-ci-early
+	$(OPENROAD) -exit -no_init -threads 8 -python scripts/check_floorplan.py $(RESULTS)/3_3_place_gp.odb
 
 clean-flow:
 	rm -rf build/flow/results build/flow/logs build/flow/reports build/flow/objects
