@@ -158,6 +158,10 @@ if {$::env(ECO_ROUTE)} {
   # global router stops with GRT-0703 on the routed database, whose guides miss some pins.
   source $::env(FLOW_SCRIPTS_DIR)/pre_global_route.tcl
   global_route -allow_congestion -verbose
+
+  # Drop the tie cell padding that the global routing settings set again. Run eco1 stopped on it at
+  # the last placement check, on a buffer that the functional repair had put beside a tie cell.
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
   progress "routed globally"
 
   # Route in detail
