@@ -38,7 +38,7 @@ place: views
 
 # Global placement with the scan chains stitched, which continuous integration judges
 ci-place: views
-	$(ORFS) $(WORK)/results/sky130hd/pinite_teq/$(FLOW_VARIANT)/3_3_place_gp.odb
+	$(ORFS) 3_3_place_gp
 
 cts: views
 	$(ORFS) cts
