@@ -51,13 +51,14 @@ proc clear_of_macros {x y} {
   return [list $x $y]
 }
 
+# Name each net apart from its driver, since Verilog readers reject a wire and a cell of one name
 proc add_buffer {name x y input_net} {
   set inst [odb::dbInst_create $::block $::buffer_master $name]
   lassign [clear_of_macros $x $y] x y
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm X] connect $net
   return $net
@@ -124,12 +125,44 @@ for {set round 0} {$round < 25} {incr round} {
   }
 }
 
+# Split each region of more than 1.4 times the planned sinks in two across its longer side,
+# since a large region needs another level below its tap and sets the late end of the tree
+set split_limit [expr {1.4 * $tap_sinks}]
+set split 1
+while {$split} {
+  set split 0
+  for {set k 0} {$k < [llength $centers]} {incr k} {
+    set indices [lindex $members $k]
+    if {[llength $indices] <= $split_limit} continue
+    set xs [lsort -real [lmap i $indices {lindex $points $i 0}]]
+    set ys [lsort -real [lmap i $indices {lindex $points $i 1}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set sorted [lsort -real -index 1 [lmap i $indices {list $i [lindex $points $i $axis]}]]
+    set half [expr {[llength $sorted] / 2}]
+    set parts [list [lmap item [lrange $sorted 0 [expr {$half - 1}]] {lindex $item 0}] \
+      [lmap item [lrange $sorted $half end] {lindex $item 0}]]
+    set part_centers {}
+    foreach part $parts {
+      set part_xs [lsort -real [lmap i $part {lindex $points $i 0}]]
+      set part_ys [lsort -real [lmap i $part {lindex $points $i 1}]]
+      set middle [expr {[llength $part_xs] / 2}]
+      lappend part_centers [list [lindex $part_xs $middle] [lindex $part_ys $middle]]
+    }
+    lset members $k [lindex $parts 0]
+    lset centers $k [lindex $part_centers 0]
+    lappend members [lindex $parts 1]
+    lappend centers [lindex $part_centers 1]
+    puts "clock_trunk: region $k of [llength $indices] sinks split in two"
+    set split 1
+  }
+}
+
 # Drive the trunk from one clkbuf_16 beside the south pin
 set root_inst [odb::dbInst_create $block $buffer_master clk_core_root]
 $root_inst setLocation $port_x $port_y
 $root_inst setPlacementStatus PLACED
 [$root_inst findITerm A] connect $port_net
-set root_net [odb::dbNet_create $block clk_core_root]
+set root_net [odb::dbNet_create $block clk_core_root_net]
 $root_net setSigType CLOCK
 [$root_inst findITerm X] connect $root_net
 
