@@ -32,3 +32,4 @@ fence1 (regions in the floorplan),953f6cd,global placement failed (GPL-0304),,,,
 fence2 (regions after global placement),953f6cd,detailed placement failed (DPL-0033; repair 2132 s),,,,,,7757115,
 m1 (repair margins 40/25),06b1736,placement,-1.918,-37.03,,,,7757115,
 cts2 (clock trunk) clock tree stage,373414d,clock tree and shift-mode hold repair (4_cts.odb); placed ss clk_core mean 3.63 ns skew 0.41 ns; clock-pin slew 84 ps tt,-0.08,-0.21,0.05,,,7757115,
+r1 (closure fixes) sign-off,90b77b8 (flow of e3e3afa to 9cd413c; RTL 3e3e77a),whole sign-off on 6_final.gds (SIGNOFF FAIL: electrical open; rtl rerun),0.085,0,0.006,0,0,7757115,132195
