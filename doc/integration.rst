@@ -9,12 +9,14 @@ clock, and contains ten SRAM macros. What the ports do is specified in
 ``doc/interface.rst``, and the clocking and reset behaviour in
 ``doc/specification.rst``.
 
-The figures on this page come from run ``base``, the routed database
+Most figures on this page come from run ``base``, the routed database
 ``build/flow/results/sky130hd/pinite_teq/base/6_final.odb`` (written on
 24 December 2026 at 14:59 UTC), and from the views that ``make handoff``
 built from it with the scripts of commit ``2a4c8dd`` (recorded in
-``runs/handoff_base.rst``). The design is not signed off yet (see
-the README), so treat them as the current hand-off, not the final one.
+``runs/handoff_base.rst``). The clock insertion delays and the IR drop come
+from run ``r1`` (``runs/run_r1.rst``), the latest routed run. The design is
+not signed off yet (see the README), so treat them as the current hand-off,
+not the final one.
 
 Hand-off views
 --------------
@@ -119,6 +121,40 @@ power feed says how to join them.
      - ``clk_core`` at x = 1,770.77 um, the reset, test and ``scan_in`` pins
        west of it and ``scan_out`` east of it, x = 1,580.33 to 1,930.39 um
 
+Power feed
+----------
+
+The chip's grid feeds the block only at its west and east edges. Every met5
+strap of ``VDD`` and ``VSS`` runs from x = 0 to x = 3,541.08 um, and you must
+join each strap at both ends with a met5 strap of the chip's, 1.6 um wide and
+on the same centre line. The block uses met5 for signals, so no chip strap may
+cross it, and the north and south edges have no supply pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Strap centres
+     - Straps
+   * - ``VDD``
+     - y = 38.08 + 27.2 k um, k = 0 to 80
+     - 81
+   * - ``VSS``
+     - y = 24.48 + 27.2 k um, k = 0 to 80
+     - 81
+
+Sign-off computes the static IR drop with ideal supplies at exactly these 324
+strap ends (x = 0.8 and 3,540.28 um), with each SRAM at 3 mW above its Liberty
+power. On the routed database of run ``base``, with its grid rebuilt by the
+``flow/scripts/pdn.tcl`` of ``57e9de2``, the drop was 7.04 mV (0.39%) on
+``VDD`` and 7.00 mV (0.39%) on ``VSS``, against the specification's limit of
+3% of 1.80 V for each rail (``runs/ir_base.rst``). It is largest in the
+middle of the block, farthest from both edges, around x = 1,968 um and
+y = 1,161 um. On run ``r1`` sign-off read 8.27 mV (0.460%) on ``VDD`` and
+8.09 mV (0.450%) on ``VSS``, worst near x = 1,955 um, y = 1,047 um. The chip's own drop up to the strap ends adds to the block's,
+so size the chip's grid for the share of the supply tolerance that is left
+above the block.
+
 West pin order
 --------------
 
@@ -184,8 +220,9 @@ The clocks are asynchronous to each other.
 
 The block's own trees give the following insertion delays, from the clock
 port to every register and SRAM clock pin, each pin taken midway between its
-early and late arrival (run ``base``, ``make handoff``, in
-``pinite_teq_clock_latency.txt``). Scan lockup latches are left out.
+early and late arrival (run ``r1``, ``make handoff``, in
+``pinite_teq_clock_latency.txt``, maximum-RC parasitics at the slow corner and
+minimum-RC at the fast corner). Scan lockup latches are left out.
 
 .. list-table::
    :header-rows: 1
@@ -199,57 +236,59 @@ early and late arrival (run ``base``, ``make handoff``, in
      - Skew (ns)
    * - ``clk_core``
      - ``ss_100C_1v60``
-     - 7,252
-     - 3.708
-     - 3.993
-     - 4.311
-     - 0.603
+     - 7,351
+     - 3.221
+     - 3.628
+     - 3.933
+     - 0.712
    * - ``clk_core``
      - ``ff_n40C_1v95``
-     - 7,252
-     - 1.392
-     - 1.479
-     - 1.598
-     - 0.206
+     - 7,351
+     - 1.224
+     - 1.358
+     - 1.461
+     - 0.237
    * - ``lane0_clk`` to ``lane3_clk``
      - ``ss_100C_1v60``
      - 208 each
-     - 1.144
-     - 1.173 to 1.219
-     - 1.237
-     - 0.032 to 0.060
+     - 1.231
+     - 1.248 to 1.314
+     - 1.330
+     - 0.030 to 0.093
    * - ``lane0_clk`` to ``lane3_clk``
      - ``ff_n40C_1v95``
      - 208 each
-     - 0.422
-     - 0.439 to 0.455
-     - 0.463
-     - 0.016 to 0.027
+     - 0.455
+     - 0.463 to 0.489
+     - 0.495
+     - 0.012 to 0.039
    * - ``reg_clk``
      - ``ss_100C_1v60``
      - 80
-     - 0.976
-     - 0.986
-     - 0.995
-     - 0.019
+     - 0.978
+     - 1.166
+     - 1.236
+     - 0.258
    * - ``reg_clk``
      - ``ff_n40C_1v95``
      - 80
-     - 0.361
-     - 0.366
-     - 0.371
-     - 0.010
+     - 0.362
+     - 0.432
+     - 0.460
+     - 0.098
 
 The port budgets count from the mean clock arrival at the block's port
 registers. For them to hold at the decoder, balance the decoder's
 ``clk_core`` tree with the block's, so that the decoder's registers see a
-mean insertion of 3.99 ns at ``ss_100C_1v60`` and 1.48 ns at
+mean insertion of 3.63 ns at ``ss_100C_1v60`` and 1.36 ns at
 ``ff_n40C_1v95``. Note that the slow-to-fast ratio of the block's tree is
 2.7, so a tree built from other cells or wire lengths will match at one
 corner only. The specification's window for ``clk_core`` is 3.2 to 3.5 ns
-with 0.6 ns of skew at ``ss_100C_1v60``. Run ``base`` misses the window by
-0.49 ns and reaches 0.603 ns of skew with maximum-RC parasitics, so balance
-the decoder to the measured figures above and not to the window.
+with 0.6 ns of skew at ``ss_100C_1v60``. Run ``r1`` misses the window by
+0.13 ns, and its skew is 0.71 ns here and 0.657 ns in ``make clock-report``
+(which reads the flow's nominal-RC extraction), so balance the decoder to
+the measured figures above and not to the window. Sign-off's port-register
+skew for ``clk_core`` is 0.127 ns at ``ss_100C_1v60``.
 
 The lane trees are within the 3.0 ns and 0.5 ns that the lane receivers'
 budget assumes, at both corners. ``reg_clk`` has no target of its own.
