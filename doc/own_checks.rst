@@ -293,8 +293,8 @@ on every other flop and a ``sky130_fd_sc_hd__dlxtn_1`` lockup latch in chain
 Results on the current design
 -----------------------------
 
-``make own-checks FLOW_VARIANT=grid1`` ran every script on the routed
-database of run ``grid1`` (flow of commit ``aafba42``) with the flow's
+``make own-checks FLOW_VARIANT=r1 OWN_CHECKS_FINAL=1`` ran every script on
+the routed database of run ``r1`` (``runs/run_r1.rst``) with the flow's
 extracted parasitics (``6_final.spef``).
 
 .. list-table::
@@ -306,18 +306,20 @@ extracted parasitics (``6_final.spef``).
      - passes: 5,000 core and 3,333 register cycles after release without
        an unknown control output
    * - ``clock-report``
-     - fails at ``ss_100C_1v60``: ``clk_core`` mean insertion 4.06 ns
-       (3.81 to 4.31 ns, skew 0.51 ns) against 3.2 to 3.5 ns. Lane clocks
-       at most 1.83 ns with skew at most 0.073 ns. Largest clock-tree slew
-       0.77 ns. Passes at ``ff_n40C_1v95`` (1.63 ns mean, 0.20 ns skew)
+     - fails at ``ss_100C_1v60``: ``clk_core`` mean insertion 3.628 ns
+       (3.249 to 3.906 ns, skew 0.657 ns) against 3.2 to 3.5 ns and 0.6 ns.
+       Lane clocks at most 1.98 ns with skew at most 0.086 ns. Largest
+       clock-tree slew 0.631 ns, at the input of a leaf buffer. Passes at
+       ``ff_n40C_1v95`` (1.445 ns mean, 0.284 ns skew)
    * - ``gray-skew``
-     - passes: worst bus 0.95 ns at ``ss_100C_1v60`` and 0.30 ns at
-       ``ff_n40C_1v95``
+     - passes: worst bus 1.93 ns (lane 3 read pointer) at
+       ``ss_100C_1v60``, and every bus within 3.0 ns at ``ff_n40C_1v95``
    * - ``elastic-figures``
      - passes: no overflow on any lane at +200 and -200 ppm, high-water
-       fill 1, ``RING_MIN_SPARE`` 302, block period 801 and 799 cycles
+       fill 1, ``RING_MIN_SPARE`` 302, block period 800 cycles at both rates
    * - ``scan-shift``
-     - passes: the 0011 pattern shifts through all 16 chains of ``6_final.v`` (8,124 flops)
+     - passes: the 0011 pattern shifts through all 16 chains of ``6_final.v``
+       (8,223 flops, 1,092 shift cycles)
 
 On the placed database, with bare clock nets, both timing scripts found every
 pin that they look for: 2,462 register and SRAM clock pins (1,550 on
