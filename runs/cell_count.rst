@@ -94,7 +94,7 @@ Choice of TAPS
 
 The same three tap counts were synthesized again at commit ``957122e`` with
 the stock settings (ABC speed script and the kit's adder map, runs
-``lead_t2b``, ``lead_t3`` and ``lead_t4``):
+``stock_t2b``, ``stock_t3`` and ``stock_t4``):
 
 .. list-table::
    :header-rows: 1

@@ -6,11 +6,11 @@ stock3 (TAPS 3 stock synthesis),af8b51c,synthesis,,,,,,,104828
 base (TAPS 3),af8b51c,placement (3_place.odb),-2.44,-115.67,0.36,,,9325174,296416
 ci clone (TAPS 3),11094aa,placement (3_place.odb),-0.035,-0.03,0.31,,,9115802,275630
 base (TAPS 3) clock tree,af8b51c,clock tree (repair stopped),-1.450,,,,,9325174,296416
-lead_t2b (TAPS 2 ABC with adder map),957122e,placement (3_place.odb),-10.03,-7484.56,0.42,,,,75375
-lead_t2n (TAPS 2 ABC without adder map),957122e,placement (3_place.odb),-3.79,-1426.71,0.39,,,,119938
-lead_t2w (TAPS 2 wrapped operators),957122e,global placement (crashed),,,,,,,124087
-lead_t3 (TAPS 3 ABC with adder map),957122e,synthesis,,,,,,,96747
-lead_t4 (TAPS 4 ABC with adder map),957122e,synthesis,,,,,,,118009
+stock_t2b (TAPS 2 ABC with adder map),957122e,placement (3_place.odb),-10.03,-7484.56,0.42,,,,75375
+stock_t2n (TAPS 2 ABC without adder map),957122e,placement (3_place.odb),-3.79,-1426.71,0.39,,,,119938
+stock_t2w (TAPS 2 wrapped operators),957122e,global placement (crashed),,,,,,,124087
+stock_t3 (TAPS 3 ABC with adder map),957122e,synthesis,,,,,,,96747
+stock_t4 (TAPS 4 ABC with adder map),957122e,synthesis,,,,,,,118009
 base (TAPS 2),d7f9ae1,synthesis,,,,,,,212256
 base (TAPS 2),3f99cec,placement (3_place.odb),-0.57,-3.61,0.43,,,8422758,212256
 base (TAPS 2) clock tree,7aee29c,clock tree and shift hold repair (4_cts.odb),-13.87,-27.32,0.03,,,8422758,212256

@@ -19,21 +19,21 @@ placement parasitics and ideal clocks.
      - Cell area with macros (um2)
      - Placed WNS (ns)
      - Placed TNS (ns)
-   * - ``lead_t2b``
+   * - ``stock_t2b``
      - ABC speed script, the platform's adder map
      - 75,375
      - 3,740
      - 3,578,708
      - -10.03
      - -7,484.6
-   * - ``lead_t2n``
+   * - ``stock_t2n``
      - ABC speed script, empty adder map
      - 119,938
      - 6,281
      - 3,708,359
      - -3.79
      - -1,426.7
-   * - ``lead_t2w``
+   * - ``stock_t2w``
      - ABC speed script, wrapped operators (Booth and Han-Carlson)
      - 124,087
      -
@@ -50,7 +50,7 @@ placement parasitics and ideal clocks.
 
 With the platform's adder map every adder is a ripple chain of
 ``sky130_fd_sc_hd__fa_1`` cells at about 1.1 ns each, and ABC can't
-restructure them. The worst path of ``lead_t2b`` runs from
+restructure them. The worst path of ``stock_t2b`` runs from
 ``u_branch_2/current_tap_sum[5]`` through 14 full adders of the interference
 multiplier to ``u_sic_equalizer/product_common[28]`` and arrives at
 22.48 ns against 12.45 ns required::
@@ -68,7 +68,7 @@ stopped with signal 11 in global placement after 6 minutes.
 The committed settings map the multipliers with Yosys's own Booth and
 prefix-adder structures. At TAPS = 3 they placed at -0.035 ns (``ci clone`` in
 ``runs/runs.csv``), inside the 5% target, but they give 2.8 times the cells
-of ``lead_t2b`` and 1.8 times those of ``lead_t2n``. The flow keeps them,
+of ``stock_t2b`` and 1.8 times those of ``stock_t2n``. The flow keeps them,
 because they are the only settings that meet the placed timing target, and
 the size check stays open (``signoff/pending``). A smaller netlist needs
 either a multiplier structure that ABC maps for speed, or RTL that splits the
