@@ -127,8 +127,12 @@ removed. Against run grid1:
 The ``rtl`` check reported 1,559 of 8,229 registers and 4 macro inputs
 unmatched, with an empty log from its ABC run, while ``equiv`` and
 ``gatesim`` (the bench on the layout netlist) passed. The check ran while
-the ECO run, the own checks and the hand-off views shared the machine. It was
-started again alone (``build/signoff-r1-rtl``).
+the ECO run, the own checks and the hand-off views shared the machine. Run
+again alone (``build/signoff-r1-rtl``, 1,531 s) it gave the same figures,
+with 63 RTL registers and 23 netlist registers without a partner (for
+example ``u_lane_fifo_3.read_gray[3]`` and
+``u_pass_core.u_energy_unit.u_reciprocal._1063_``), so the miss is not an
+effect of the load. Its cause is not found.
 
 Own checks
 ----------

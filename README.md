@@ -35,7 +35,7 @@ The design is not signed off. The whole sign-off of run `r1` gave SIGNOFF FAIL. 
 - `electrical`: 38 pins over the 1.0 ns slew limit, from antenna diodes that the detailed router added after the last repair. The post-route ECO stage (`make eco`, part of `make flow`) repairs them, but on a copy of run `r1` it stopped in its detailed routing with `DRT-1231`, so no ECO database has been signed off.
 - `clock-report`: `clk_core` mean insertion 3.628 ns against 3.2 to 3.5 ns, and 0.657 ns of skew against 0.6 ns. Three trees were built: the builder's tree with leaf balancing (4.06 ns, run grid1), the placed trunk on the base placement (3.63 ns placed), and the trunk with split regions on run `r1` (3.628 ns routed). The window is missed after these three attempts.
 - `handoff`: `make handoff` builds every view from run `r1`, but its read-back counts 118 drivers partly annotated by the SPEF, while OpenROAD and OpenSTA sessions that read the same netlist and SPEF alone find none. The cause is not found.
-- `rtl`: in the whole run the check reported 1,559 registers unmatched with an empty ABC log while `equiv` and `gatesim` passed. It ran alongside other jobs and was started again alone (`build/signoff-r1-rtl`); its result is not in this commit.
+- `rtl`: the register-matched comparison of the layout netlist with the RTL reports 1,559 of 8,229 registers and 4 SRAM inputs as different, with 63 RTL registers and 23 netlist registers left without a partner (merged or renamed by synthesis). It gave the same figures when run alone (`build/signoff-r1-rtl`). `equiv` and `gatesim` (the bench on the layout netlist) pass on the same netlist. The cause is not found yet.
 
 Release 1.0 has not been made, because sign-off does not pass.
 
