@@ -832,21 +832,26 @@ decoder's register clock only while the two trees are balanced.
 The top of the tree is placed by ``flow/scripts/clock_trunk.tcl`` before the
 tree builder runs, because a builder's H-tree over the whole 3.5 by 2.2 mm
 core gives seven or eight levels of ``clkbuf_16`` at about 0.4 ns each. The
-free ``clk_core`` registers are split into ten regions of about 300 sinks on
+free ``clk_core`` registers are split into regions of about 300 sinks on
 their placed locations, and each region gets a ``clkbuf_16`` tap at its
-median location. A chain of ``clkbuf_16`` runs from a root buffer beside the
-south pin to each tap, with a repeater every 1,200 um at most, kept clear of
-the SRAMs. Each branch clock gate is moved to the middle of its registers and
-driven by a chain of its own, and each SRAM clock pin and clock-mux test input
-gets a chain of its own from a second root buffer. The tree builder then
-builds only the trees below the taps and gates, with leaf clusters of at most
-12 sinks within 50 um.
+median location. Three root buffers beside the south pin share the chains of
+``clkbuf_16`` that run to the taps, with a repeater every 1,600 um at most,
+kept clear of the SRAMs.
+
+Each branch clock gate drives about 1,100 registers, which took the tree
+builder five levels below the gate. The registers of each branch are
+therefore split into four regions of about 275, and each region gets its own
+copy of the gate cell at its median location, on the same enable and test
+inputs, driven by a chain of its own. Each SRAM clock pin and clock-mux test
+input gets a chain of its own from a side root on the port. The tree builder
+then builds only the trees below the taps and gate copies, with leaf clusters
+of at most 12 sinks within 50 um.
 
 After the builder, every register clock pin still over 0.12 ns of slew at
 ``ss_100C_1v60`` gets a ``clkbuf_16`` leaf of its own for at most 8 pins
 within 60 um, which holds every clock pin under the 150 ps clock-pin slew
 limit with margin. Early taps and chains are then delayed as a whole, every
-group of sinks that arrives more than 0.40 ns before the late end of the tree
+group of sinks that arrives more than 0.28 ns before the late end of the tree
 gets delay cells ahead of its leaf buffer (``flow/scripts/clock_balance.tcl``),
 and the root is padded only while the mean is below the window.
 

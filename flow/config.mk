@@ -71,9 +71,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_replace.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
 
 # Repair margins on every repair_design. The slew margin leaves room for the antenna diodes that
-# the router adds later (run grid1: 450 diode pins over 1.0 ns behind buf_2 drivers), and the
-# capacitance margin for the routed load at the SRAM outputs (27.6 fF limit, 33.7 fF routed).
-export SLEW_MARGIN = 40
+# the router adds later (run r1: 38 diode pins over the 1.0 ns limit at a margin of 40, worst
+# 1.123 ns), and the capacitance margin for the routed load at the SRAM outputs (27.6 fF limit).
+export SLEW_MARGIN = 50
 export CAP_MARGIN = 25
 
 # Placement
@@ -86,14 +86,21 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export PINITE_TAP_SINKS = 300
-export PINITE_TRUNK_SPAN = 1200
+export PINITE_TRUNK_SPAN = 1600
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 12 -sink_clustering_max_diameter 50
 export PINITE_LEAF_SLEW = 0.12
-export PINITE_CLOCK_WINDOW = 0.40
-# Placement parasitics overstate the routed insertion by about 9% (run grid1: 4.47 ns placed, 4.06 ns extracted),
-# so the root is padded to 3.6 ns here for a routed mean near 3.3 ns.
-export PINITE_CLOCK_TARGET = 3.6
+export PINITE_CLOCK_WINDOW = 0.28
+# Placement parasitics overstate the routed insertion by about 6% (run r1: 3.876 ns placed, 3.628 ns extracted),
+# so the root is padded to 3.55 ns here for a routed mean near 3.33 ns.
+export PINITE_CLOCK_TARGET = 3.55
 export SKIP_CTS_REPAIR_TIMING = 1
+
+# Timing repair sizes and buffers only. On run r1 the database after the tree's repair (11 pin
+# swaps, 1 cloned gate, 2 removed buffers) failed sign-off's rtl check, and the one before it
+# passed (runs/rtl_probes.rst).
+export SKIP_PIN_SWAP = 1
+export SKIP_GATE_CLONING = 1
+export SKIP_BUFFER_REMOVAL = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0

@@ -1,7 +1,7 @@
 # clk_core trunk
 
 # ORFS sources this hook inside a procedure, and the procedures below share these
-global block buffer_master macro_boxes span port_x port_y root_net tap_nets
+global block buffer_master macro_boxes span port_x port_y root_nets chain_count tap_nets
 
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16]
@@ -157,20 +157,29 @@ while {$split} {
   }
 }
 
-# Drive the trunk from one clkbuf_16 beside the south pin
-set root_inst [odb::dbInst_create $block $buffer_master clk_core_root]
-$root_inst setLocation $port_x $port_y
-$root_inst setPlacementStatus PLACED
-[$root_inst findITerm A] connect $port_net
-set root_net [odb::dbNet_create $block clk_core_root_net]
-$root_net setSigType CLOCK
-[$root_inst findITerm X] connect $root_net
+# Drive the trunk from three clkbuf_16 beside the south pin, each taking every third chain. One
+# root with all 30 chains on it took 0.50 ns at the slow corner, common to every sink.
+set root_nets {}
+set chain_count 0
+foreach root_name {clk_core_root clk_core_root_1 clk_core_root_2} {
+  set root_inst [odb::dbInst_create $block $buffer_master $root_name]
+  $root_inst setLocation $port_x $port_y
+  $root_inst setPlacementStatus PLACED
+  [$root_inst findITerm A] connect $port_net
+  set root_net [odb::dbNet_create $block ${root_name}_net]
+  $root_net setSigType CLOCK
+  [$root_inst findITerm X] connect $root_net
+  lappend root_nets $root_net
+}
 
 # Run a chain of clkbuf_16 from the root toward a target, north first and then east or west,
 # with a repeater at most every PINITE_TRUNK_SPAN um. With a tap, the chain ends in a buffer
 # at the target; without one, the last repeater drives the target pin itself.
 proc add_chain {name tx ty with_tap {source ""}} {
-  if {$source eq ""} { set source $::root_net }
+  if {$source eq ""} {
+    set source [lindex $::root_nets [expr {$::chain_count % [llength $::root_nets]}]]
+    incr ::chain_count
+  }
   set distance [expr {abs($tx - $::port_x) + abs($ty - $::port_y)}]
   set stages [expr {max(1, int(ceil(double($distance) / $::span)))}]
   set net [add_buffer ${name}_drive $::port_x $::port_y $source]
@@ -223,9 +232,9 @@ for {set k 0} {$k < [llength $centers]} {incr k} {
 
 # Give each SRAM clock pin and clock mux test input a chain of its own, ending in a buffer
 # beside the pin. The two clock pins of an SRAM lie on opposite sides of the macro. The chains
-# hang on a second root buffer, which keeps their 25 drivers off the main root. They arrive
+# hang on a side root on the port, which keeps their 25 drivers off the trunk roots. They arrive
 # early, and clock_balance.tcl delays them to the registers' arrival.
-set side_root [add_buffer clk_core_side_root $port_x $port_y $root_net]
+set side_root [add_buffer clk_core_side_root $port_x $port_y $port_net]
 set sram_count 0
 set test_count 0
 foreach parked $::pinite_parked_pins {
@@ -245,9 +254,34 @@ foreach parked $::pinite_parked_pins {
 set ::pinite_parked_pins {}
 puts "clock_trunk: $sram_count SRAM clock pins and $test_count clock mux test inputs on chains of their own"
 
-# Move each branch clock gate to the middle of its registers and give it a chain of its
-# own, whose last repeater drives the gate. The tree builder then builds each branch below its gate.
+# Split each branch clock gate's registers into regions of about PINITE_TAP_SINKS by location,
+# and give every region a copy of the gate at its middle, on the same enable and test inputs.
+# Below one gate, the tree builder needed five levels of buffers for 1,100 registers, which set
+# the late end of the tree. Each gate copy gets a chain of its own, whose last repeater drives it.
+proc split_loads {loads count} {
+  set parts [list $loads]
+  while {[llength $parts] < $count} {
+    set parts [lsort -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $parts]
+    set largest [lindex $parts 0]
+    set placed {}
+    foreach load $largest {
+      lassign [$load getAvgXY] found x y
+      lappend placed [list $x $y $load]
+    }
+    set xs [lsort -real [lmap item $placed {lindex $item 0}]]
+    set ys [lsort -real [lmap item $placed {lindex $item 1}]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set placed [lsort -real -index $axis $placed]
+    set half [expr {[llength $placed] / 2}]
+    set parts [lreplace $parts 0 0 \
+      [lmap item [lrange $placed 0 [expr {$half - 1}]] {lindex $item 2}] \
+      [lmap item [lrange $placed $half end] {lindex $item 2}]]
+  }
+  return $parts
+}
+
 set gate_count 0
+set gate_index 0
 foreach iterm $gate_pins {
   set gate [$iterm getInst]
   set output [$gate findITerm GCLK]
@@ -255,16 +289,40 @@ foreach iterm $gate_pins {
   foreach load [[$output getNet] getITerms] {
     if {![$load isOutputSignal]} { lappend loads $load }
   }
-  lassign [median_location $loads] gx gy
-  lassign [clear_of_macros $gx $gy] gx gy
-  $gate setLocation [expr {int($gx)}] [expr {int($gy)}]
-  lassign [add_chain clk_core_gate_$gate_count $gx $gy 0] net stages
-  incr gate_count
-  $iterm disconnect
-  $iterm connect $net
-  lappend tap_nets [[$output getNet] getName]
-  puts [format "clock_trunk: gate %s at (%.0f, %.0f) um, %d loads, %d trunk stages" \
-    [$gate getName] [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}] [llength $loads] $stages]
+  set copies [expr {max(1, int(round(double([llength $loads]) / $tap_sinks)))}]
+  set part_index 0
+  foreach part [split_loads $loads $copies] {
+    if {$part_index == 0} {
+      set copy $gate
+      set gclk_net [$output getNet]
+    } else {
+      set copy [odb::dbInst_create $block [$gate getMaster] clk_core_gate_${gate_index}_copy_$part_index]
+      foreach pin [$gate getITerms] {
+        if {![$pin isInputSignal] || [$pin getNet] eq "NULL"} continue
+        [$copy findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+      }
+      set gclk_net [odb::dbNet_create $block clk_core_gate_${gate_index}_copy_${part_index}_net]
+      $gclk_net setSigType CLOCK
+      [$copy findITerm GCLK] connect $gclk_net
+      foreach load $part {
+        $load disconnect
+        $load connect $gclk_net
+      }
+    }
+    lassign [median_location $part] gx gy
+    lassign [clear_of_macros $gx $gy] gx gy
+    $copy setLocation [expr {int($gx)}] [expr {int($gy)}]
+    $copy setPlacementStatus PLACED
+    lassign [add_chain clk_core_gate_$gate_count $gx $gy 0] net stages
+    incr gate_count
+    [$copy findITerm CLK] disconnect
+    [$copy findITerm CLK] connect $net
+    lappend tap_nets [$gclk_net getName]
+    puts [format "clock_trunk: gate %s at (%.0f, %.0f) um, %d loads, %d trunk stages" \
+      [$copy getName] [expr {$gx / double($dbu)}] [expr {$gy / double($dbu)}] [llength $part] $stages]
+    incr part_index
+  }
+  incr gate_index
 }
 
 # Add the lane and register clock nets, which sit behind their clock muxes
