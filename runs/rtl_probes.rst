@@ -57,7 +57,14 @@ register was lost. Equiv still proves the repaired netlist equal to the
 synthesized one, so the repaired logic is correct and the check loses its
 register partners on one of the structural moves.
 
-From the next run on, the flow's timing repair only sizes and buffers
+From commit ``78a2f1a`` on, the flow's timing repair only sizes and buffers
 (``SKIP_PIN_SWAP``, ``SKIP_GATE_CLONING`` and ``SKIP_BUFFER_REMOVAL`` in
 ``flow/config.mk``, and the same flags in the ECO's setup repair). Which of
 the three moves breaks the match was not isolated.
+
+The clock-tree database of run ``r2`` (``4_cts.odb``, built at ``78a2f1a``
+with the tree's repair sizing and buffering only, 14 buffers inserted and 89
+cells resized) passes the check the same way (``build/signoff-probe-r2cts``,
+913 s): 7 of 8 items, with 1,528 of 25,504 compare points resting on the
+random runs and 0 differences in them, the one failure being the pending
+row that no longer covers a miss.

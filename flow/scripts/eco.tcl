@@ -101,10 +101,10 @@ progress "recorded [dict size $before] nets"
 if {$mode eq "func"} {
   repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
   progress "repaired slew and capacitance"
-  repair_timing -setup -setup_margin 0.0 -match_cell_footprint -verbose
+  repair_timing -setup -setup_margin 0.0 -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
   progress "repaired setup"
 }
-repair_timing -hold -hold_margin 0.05 -match_cell_footprint -verbose
+repair_timing -hold -hold_margin 0.0 -match_cell_footprint -verbose
 progress "repaired hold"
 report_mode repaired
 
@@ -152,8 +152,24 @@ foreach name $changed {
 }
 progress "[llength $changed] nets changed, wires of $destroyed removed"
 
-# Route in detail and fill once both modes are repaired
+# Route globally once both modes are repaired, and leave detailed routing to eco_route.tcl
 if {$::env(ECO_ROUTE)} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL"} { incr unrouted }
+  }
+  progress "$unrouted nets without wires"
+
+  # Keep the routed database as it was when neither mode changed anything
+  if {$unrouted == 0} {
+    filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+    global_connect
+    write_db $::env(ECO_OUT)
+    progress "nothing to route, wrote $::env(ECO_OUT)"
+    exit
+  }
+
   # Route globally again, so that every net has guides that reach its pins. The incremental
   # global router stops with GRT-0703 on the routed database, whose guides miss some pins.
   source $::env(FLOW_SCRIPTS_DIR)/pre_global_route.tcl
@@ -163,26 +179,9 @@ if {$::env(ECO_ROUTE)} {
   # the last placement check, on a buffer that the functional repair had put beside a tie cell.
   set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
   progress "routed globally"
-
-  # Route in detail
-  set route_args [list -output_drc $::env(ECO_REPORTS)/5_4_eco_drc.rpt -or_seed 1 -verbose 1]
-  detailed_route {*}$route_args
-  progress "routed in detail"
-
-  # Repair antennas while violations remain
-  set rounds 0
-  while {[check_antennas] > 0 && $rounds < 3} {
-    repair_antennas
-    detailed_route {*}$route_args
-    incr rounds
-    progress "antenna round $rounds routed"
-  }
-  check_antennas -report_file $::env(ECO_REPORTS)/5_4_eco_antennas.log
-
-  # Fill and connect supplies
-  filler_placement {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
-  global_connect
-  check_placement -verbose
+  write_db $::env(ECO_PREROUTE)
+  progress "wrote $::env(ECO_PREROUTE)"
+  exit
 }
 write_db $::env(ECO_OUT)
 progress "wrote $::env(ECO_OUT)"
