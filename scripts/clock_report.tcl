@@ -121,19 +121,25 @@ foreach clock $clock_names {
   foreach value $values { set sum [expr {$sum + [lindex $value 0]}] }
   set mean [expr {$sum / [llength $values]}]
   set skew [expr {$high - $low}]
-  set result pass
   set clock_limits [dict get $limits $clock]
-  if {$clock_limits eq {}} { set result "reported only" }
+  set found {}
   if {[dict exists $clock_limits insertion_min] && $corner eq "slow" && $mean < [dict get $clock_limits insertion_min]} {
-    set result "MISS mean insertion below [dict get $clock_limits insertion_min]"
+    lappend found "mean insertion below [dict get $clock_limits insertion_min]"
   }
   if {[dict exists $clock_limits insertion_max]} {
     set ceiling [dict get $clock_limits insertion_max]
-    if {$clock eq "clk_core" && $mean > $ceiling} { set result "MISS mean insertion above $ceiling" }
-    if {$clock ne "clk_core" && $high > $ceiling} { set result "MISS insertion above $ceiling" }
+    if {$clock eq "clk_core" && $mean > $ceiling} { lappend found "mean insertion above $ceiling" }
+    if {$clock ne "clk_core" && $high > $ceiling} { lappend found "insertion above $ceiling" }
   }
   if {[dict exists $clock_limits skew] && $skew > [dict get $clock_limits skew]} {
-    set result "MISS skew above [dict get $clock_limits skew]"
+    lappend found "skew above [dict get $clock_limits skew]"
+  }
+  if {[llength $found]} {
+    set result "MISS [join $found {, }]"
+  } elseif {$clock_limits eq {}} {
+    set result "reported only"
+  } else {
+    set result pass
   }
   if {[string match MISS* $result]} { incr misses }
   puts [format "%-10s %6d %8.3f %8.3f %8.3f %8.3f  %s" $clock [llength $values] $low $high $mean $skew $result]
