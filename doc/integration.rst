@@ -14,7 +14,7 @@ Most figures on this page come from run ``base``, the routed database
 24 December 2026 at 14:59 UTC), and from the views that ``make handoff``
 built from it with the scripts of commit ``2a4c8dd`` (recorded in
 ``runs/handoff_base.rst``). The clock insertion delays and the IR drop come
-from run ``r1`` (``runs/run_r1.rst``), the latest routed run. The design is
+from run ``r2`` (``runs/run_r2.rst``), the latest routed run. The design is
 not signed off yet (see the README), so treat them as the current hand-off,
 not the final one.
 
@@ -150,8 +150,8 @@ power. On the routed database of run ``base``, with its grid rebuilt by the
 ``VDD`` and 7.00 mV (0.39%) on ``VSS``, against the specification's limit of
 3% of 1.80 V for each rail (``runs/ir_base.rst``). It is largest in the
 middle of the block, farthest from both edges, around x = 1,968 um and
-y = 1,161 um. On run ``r1`` sign-off read 8.27 mV (0.460%) on ``VDD`` and
-8.09 mV (0.450%) on ``VSS``, worst near x = 1,955 um, y = 1,047 um. The chip's own drop up to the strap ends adds to the block's,
+y = 1,161 um. On run ``r2`` sign-off read 8.73 mV (0.485%) on ``VDD`` and
+8.59 mV (0.477%) on ``VSS``, worst near x = 1,998 um, y = 1,156 um. The chip's own drop up to the strap ends adds to the block's,
 so size the chip's grid for the share of the supply tolerance that is left
 above the block.
 
@@ -220,9 +220,10 @@ The clocks are asynchronous to each other.
 
 The block's own trees give the following insertion delays, from the clock
 port to every register and SRAM clock pin, each pin taken midway between its
-early and late arrival (run ``r1``, ``make handoff``, in
+early and late arrival (run ``r2``, ``make handoff`` at ``d28e6a4``, in
 ``pinite_teq_clock_latency.txt``, maximum-RC parasitics at the slow corner and
-minimum-RC at the fast corner). Scan lockup latches are left out.
+minimum-RC at the fast corner, with an ideal edge at the port). Scan lockup
+latches are left out.
 
 .. list-table::
    :header-rows: 1
@@ -237,58 +238,59 @@ minimum-RC at the fast corner). Scan lockup latches are left out.
    * - ``clk_core``
      - ``ss_100C_1v60``
      - 7,351
-     - 3.221
-     - 3.628
-     - 3.933
-     - 0.712
+     - 2.932
+     - 3.213
+     - 3.564
+     - 0.632
    * - ``clk_core``
      - ``ff_n40C_1v95``
      - 7,351
-     - 1.224
-     - 1.358
-     - 1.461
-     - 0.237
+     - 1.090
+     - 1.192
+     - 1.310
+     - 0.220
    * - ``lane0_clk`` to ``lane3_clk``
      - ``ss_100C_1v60``
      - 208 each
-     - 1.231
-     - 1.248 to 1.314
-     - 1.330
-     - 0.030 to 0.093
+     - 1.245
+     - 1.262 to 1.305
+     - 1.324
+     - 0.026 to 0.063
    * - ``lane0_clk`` to ``lane3_clk``
      - ``ff_n40C_1v95``
      - 208 each
-     - 0.455
-     - 0.463 to 0.489
-     - 0.495
-     - 0.012 to 0.039
+     - 0.462
+     - 0.469 to 0.486
+     - 0.494
+     - 0.011 to 0.025
    * - ``reg_clk``
      - ``ss_100C_1v60``
      - 80
-     - 0.978
-     - 1.166
-     - 1.236
-     - 0.258
+     - 0.963
+     - 1.144
+     - 1.232
+     - 0.269
    * - ``reg_clk``
      - ``ff_n40C_1v95``
      - 80
-     - 0.362
-     - 0.432
-     - 0.460
-     - 0.098
+     - 0.356
+     - 0.424
+     - 0.458
+     - 0.102
 
-The port budgets count from the mean clock arrival at the block's port
-registers. For them to hold at the decoder, balance the decoder's
-``clk_core`` tree with the block's, so that the decoder's registers see a
-mean insertion of 3.63 ns at ``ss_100C_1v60`` and 1.36 ns at
-``ff_n40C_1v95``. Note that the slow-to-fast ratio of the block's tree is
-2.7, so a tree built from other cells or wire lengths will match at one
-corner only. The specification's window for ``clk_core`` is 3.2 to 3.5 ns
-with 0.6 ns of skew at ``ss_100C_1v60``. Run ``r1`` misses the window by
-0.13 ns, and its skew is 0.71 ns here and 0.657 ns in ``make clock-report``
-(which reads the flow's nominal-RC extraction), so balance the decoder to
-the measured figures above and not to the window. Sign-off's port-register
-skew for ``clk_core`` is 0.127 ns at ``ss_100C_1v60``.
+The ``clk_core`` pin drives four ``clkbuf_16`` inputs (three trunk roots and
+the root of the SRAM clock chains), so the edge that your clock driver
+delivers moves the whole tree. With the ``sky130_fd_sc_hd__buf_2`` driving
+cell of the SDC at the pin and the late arrival of each pin,
+``make clock-report`` reads a mean of 3.499 ns and a skew of 0.597 ns at
+``ss_100C_1v60`` (1.377 ns and 0.264 ns at ``ff_n40C_1v95``), which is the
+specification's window of 3.2 to 3.5 ns with 0.6 ns of skew, met with no
+margin to spare. The table above, with an ideal edge and each pin midway
+between early and late arrival, reads 3.213 ns. Balance the decoder's
+``clk_core`` tree with the block's at the edge that your driver gives, so
+that the decoder's registers see the block's mean insertion at both
+corners. Note that the slow-to-fast ratio of the block's tree is 2.7, so a
+tree built from other cells or wire lengths will match at one corner only.
 
 The lane trees are within the 3.0 ns and 0.5 ns that the lane receivers'
 budget assumes, at both corners. ``reg_clk`` has no target of its own.

@@ -293,9 +293,9 @@ on every other flop and a ``sky130_fd_sc_hd__dlxtn_1`` lockup latch in chain
 Results on the current design
 -----------------------------
 
-``make own-checks FLOW_VARIANT=r1 OWN_CHECKS_FINAL=1`` ran every script on
-the routed database of run ``r1`` (``runs/run_r1.rst``) with the flow's
-extracted parasitics (``6_final.spef``).
+``make own-checks FLOW_VARIANT=r2 OWN_CHECKS_FINAL=1`` ran every script on
+the routed database of run ``r2`` (``runs/run_r2.rst``) with the flow's
+extracted parasitics (``6_final.spef``), at commit ``d28e6a4``.
 
 .. list-table::
    :header-rows: 1
@@ -306,14 +306,15 @@ extracted parasitics (``6_final.spef``).
      - passes: 5,000 core and 3,333 register cycles after release without
        an unknown control output
    * - ``clock-report``
-     - fails at ``ss_100C_1v60``: ``clk_core`` mean insertion 3.628 ns
-       (3.249 to 3.906 ns, skew 0.657 ns) against 3.2 to 3.5 ns and 0.6 ns.
-       Lane clocks at most 1.98 ns with skew at most 0.086 ns. Largest
-       clock-tree slew 0.631 ns, at the input of a leaf buffer. Passes at
-       ``ff_n40C_1v95`` (1.445 ns mean, 0.284 ns skew)
+     - passes at ``ss_100C_1v60``: ``clk_core`` mean insertion 3.499 ns
+       (3.234 to 3.831 ns, skew 0.597 ns) against 3.2 to 3.5 ns and 0.6 ns,
+       both met with no margin to spare. Lane clocks at most 1.971 ns with
+       skew at most 0.057 ns. Largest clock-tree slew 0.594 ns, at an
+       antenna diode. Passes at ``ff_n40C_1v95`` (1.377 ns mean, 0.264 ns
+       skew). On run ``r1`` it failed with 3.628 ns and 0.657 ns
    * - ``gray-skew``
-     - passes: worst bus 1.93 ns (lane 3 read pointer) at
-       ``ss_100C_1v60``, and every bus within 3.0 ns at ``ff_n40C_1v95``
+     - passes: worst bus 1.964 ns (lane 0 read pointer) at
+       ``ss_100C_1v60`` and 0.617 ns at ``ff_n40C_1v95``, against 3.0 ns
    * - ``elastic-figures``
      - passes: no overflow on any lane at +200 and -200 ppm, high-water
        fill 1, ``RING_MIN_SPARE`` 302, block period 800 cycles at both rates

@@ -33,3 +33,9 @@ fence2 (regions after global placement),953f6cd,detailed placement failed (DPL-0
 m1 (repair margins 40/25),06b1736,placement,-1.918,-37.03,,,,7757115,
 cts2 (clock trunk) clock tree stage,373414d,clock tree and shift-mode hold repair (4_cts.odb); placed ss clk_core mean 3.63 ns skew 0.41 ns; clock-pin slew 84 ps tt,-0.08,-0.21,0.05,,,7757115,
 r1 (closure fixes) sign-off,90b77b8 (flow of e3e3afa to 9cd413c; RTL 3e3e77a),whole sign-off on 6_final.gds (SIGNOFF FAIL: electrical open; rtl rerun),0.085,0,0.006,0,0,7757115,132195
+r1e (ECO on a copy of r1) sign-off timing group,8d5dffa,ECO routed after one DRT-1231 restart; sign-off timing group: slack and electrical items pass (0 slew misses),0.088,0,0.0055,,0,7757115,
+ctst (gate copies on r1's placement),78a2f1a,clock tree stage trial; placed ss clk_core mean 3.714 ns after balancing,,,,,,7757115,
+ctst3 (gate copies and three roots on r1's placement),78a2f1a,clock tree stage trial; placed ss clk_core mean 3.685 ns after balancing; setup -0.01 ns after repair,-0.01,-0.04,0.05,,,7757115,
+r2 clock tree,78a2f1a,clock tree and shift hold (4_cts.odb); placed ss clk_core mean 3.689 ns; rtl check passes on this database,-0.02,-0.02,0.04,,,7757115,
+r2 global route,78a2f1a,global route with repair (5_1_grt.odb); setup -2.045 ns before the timing repair,-0.208,-11.9,0.05,0,,7757115,
+r2 detailed route,78a2f1a,detailed route and three antenna rounds (5_route.odb) at 12 threads,,,,0,0,7757115,
