@@ -99,7 +99,20 @@ progress "recorded [dict size $before] nets"
 # in scan shift. The slew and capacitance margins cover the nets that the resizer splits, which are
 # timed on placement estimates until they are routed and extracted again.
 if {$mode eq "func"} {
+  # Case analysis holds test_mode (and scan_en, in the constraints' sign-off form) constant, and
+  # repair_design leaves a constant net as it is. The test_mode net to the clock gate copies spans
+  # the core, so the constants are lifted for the slew and capacitance repair only.
+  set constants [list [get_ports test_mode]]
+  if {![info exists ::env(PINITE_FLOW)]} {
+    lappend constants [get_ports scan_en]
+  }
+  foreach port $constants {
+    unset_case_analysis $port
+  }
   repair_design -slew_margin 20 -cap_margin 20 -match_cell_footprint -verbose
+  foreach port $constants {
+    set_case_analysis 0 $port
+  }
   progress "repaired slew and capacitance"
   repair_timing -setup -setup_margin 0.0 -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
   progress "repaired setup"
