@@ -104,9 +104,10 @@ or run that covers it. Runs are named as the testbench names them
      - The ``clk_core`` insertion is built to 3.2 to 3.5 ns at the slow
        corner, padded at the root if needed, with at most 0.6 ns of skew.
      - clock-tree report at both corners (``make clock-report``): on the
-       routed run ``r2`` the mean insertion is 3.499 ns and the skew
-       0.597 ns at ``ss_100C_1v60`` (1.377 ns and 0.264 ns at
-       ``ff_n40C_1v95``), inside the window with no margin to spare
+       routed run ``r2`` after its ECO (release 1.0) the mean insertion is
+       3.499 ns and the skew 0.600 ns at ``ss_100C_1v60`` (1.377 ns and
+       0.265 ns at ``ff_n40C_1v95``), inside the window with no margin to
+       spare
    * - DR-11
      - A block in which every lane is zero gives zero energy, and the zero
        taps that it stores keep every later block at zero.

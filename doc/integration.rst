@@ -9,14 +9,14 @@ clock, and contains ten SRAM macros. What the ports do is specified in
 ``doc/interface.rst``, and the clocking and reset behaviour in
 ``doc/specification.rst``.
 
-Most figures on this page come from run ``base``, the routed database
-``build/flow/results/sky130hd/pinite_teq/base/6_final.odb`` (written on
-24 December 2026 at 14:59 UTC), and from the views that ``make handoff``
-built from it with the scripts of commit ``2a4c8dd`` (recorded in
-``runs/handoff_base.rst``). The clock insertion delays and the IR drop come
-from run ``r2`` (``runs/run_r2.rst``), the latest routed run. The design is
-not signed off yet (see the README), so treat them as the current hand-off,
-not the final one.
+The figures on this page come from release 1.0, run ``r2`` after its
+post-route ECO: the routed database
+``build/flow/results/sky130hd/pinite_teq/r2/6_final.odb`` (written on
+25 December 2026 at 03:37 UTC), its whole sign-off (SIGNOFF PASS,
+``runs/run_r2.rst`` and ``runs/release_1_0.rst``) and the views that
+``make handoff FLOW_VARIANT=r2`` built from it. A figure that names run
+``base`` comes from that earlier routed run (``runs/handoff_base.rst``) and
+was not measured again.
 
 Hand-off views
 --------------
@@ -82,14 +82,16 @@ SPEF files were extracted by OpenRCX with the kit's rules for maximum RC at
 ``ss_100C_1v60``, nominal RC at ``tt_025C_1v80`` and minimum RC at
 ``ff_n40C_1v95``, the same pairing that sign-off uses. Read the SPEF with the
 power-aware netlist, because the SPEF names the antenna diodes. Against the
-plain netlist, 509 nets of run ``base`` lose part of their network at a
-missing diode.
+plain netlist, nets with a diode lose part of their network at the missing
+diode (509 nets in run ``base``). On run ``r2`` the read-back found every
+connected driver annotated against the power-aware netlist at all three
+corners.
 
 Outline and pins
 ----------------
 
 The die is 3,541.08 um east-west by 2,224.96 um north-south, with its origin
-at the south-west corner (run ``base``). Signals use met1 to met5 over the
+at the south-west corner. Signals use met1 to met5 over the
 whole block, so chip-level routing must go around it. The supply pins ``VDD``
 and ``VSS`` are the block's horizontal met5 straps, and the section on the
 power feed says how to join them.
@@ -100,7 +102,7 @@ power feed says how to join them.
    * - Ports
      - Edge
      - Layer
-     - Position (run ``base``)
+     - Position (run ``r2``, the same as run ``base``)
    * - ``laneN_*``
      - west
      - met3
@@ -150,8 +152,10 @@ power. On the routed database of run ``base``, with its grid rebuilt by the
 ``VDD`` and 7.00 mV (0.39%) on ``VSS``, against the specification's limit of
 3% of 1.80 V for each rail (``runs/ir_base.rst``). It is largest in the
 middle of the block, farthest from both edges, around x = 1,968 um and
-y = 1,161 um. On run ``r2`` sign-off read 8.73 mV (0.485%) on ``VDD`` and
-8.59 mV (0.477%) on ``VSS``, worst near x = 1,998 um, y = 1,156 um. The chip's own drop up to the strap ends adds to the block's,
+y = 1,161 um. On run ``r2`` after its ECO sign-off read 8.73 mV (0.485%)
+on ``VDD`` and 8.59 mV (0.477%) on ``VSS``, worst near x = 1,998 um,
+y = 1,156 um, beside a ``clk_core`` trunk repeater. The chip's own drop up to
+the strap ends adds to the block's,
 so size the chip's grid for the share of the supply tolerance that is left
 above the block.
 
@@ -220,7 +224,7 @@ The clocks are asynchronous to each other.
 
 The block's own trees give the following insertion delays, from the clock
 port to every register and SRAM clock pin, each pin taken midway between its
-early and late arrival (run ``r2``, ``make handoff`` at ``d28e6a4``, in
+early and late arrival (run ``r2`` after its ECO, ``make handoff``, in
 ``pinite_teq_clock_latency.txt``, maximum-RC parasitics at the slow corner and
 minimum-RC at the fast corner, with an ideal edge at the port). Scan lockup
 latches are left out.
@@ -240,35 +244,35 @@ latches are left out.
      - 7,351
      - 2.932
      - 3.213
-     - 3.564
-     - 0.632
+     - 3.567
+     - 0.634
    * - ``clk_core``
      - ``ff_n40C_1v95``
      - 7,351
      - 1.090
      - 1.192
-     - 1.310
-     - 0.220
+     - 1.312
+     - 0.221
    * - ``lane0_clk`` to ``lane3_clk``
      - ``ss_100C_1v60``
      - 208 each
      - 1.245
-     - 1.262 to 1.305
-     - 1.324
+     - 1.262 to 1.308
+     - 1.328
      - 0.026 to 0.063
    * - ``lane0_clk`` to ``lane3_clk``
      - ``ff_n40C_1v95``
      - 208 each
      - 0.462
-     - 0.469 to 0.486
-     - 0.494
+     - 0.469 to 0.487
+     - 0.495
      - 0.011 to 0.025
    * - ``reg_clk``
      - ``ss_100C_1v60``
      - 80
-     - 0.963
-     - 1.144
-     - 1.232
+     - 0.966
+     - 1.146
+     - 1.235
      - 0.269
    * - ``reg_clk``
      - ``ff_n40C_1v95``
@@ -282,8 +286,8 @@ The ``clk_core`` pin drives four ``clkbuf_16`` inputs (three trunk roots and
 the root of the SRAM clock chains), so the edge that your clock driver
 delivers moves the whole tree. With the ``sky130_fd_sc_hd__buf_2`` driving
 cell of the SDC at the pin and the late arrival of each pin,
-``make clock-report`` reads a mean of 3.499 ns and a skew of 0.597 ns at
-``ss_100C_1v60`` (1.377 ns and 0.264 ns at ``ff_n40C_1v95``), which is the
+``make clock-report`` reads a mean of 3.499 ns and a skew of 0.600 ns at
+``ss_100C_1v60`` (1.377 ns and 0.265 ns at ``ff_n40C_1v95``), which is the
 specification's window of 3.2 to 3.5 ns with 0.6 ns of skew, met with no
 margin to spare. The table above, with an ideal edge and each pin midway
 between early and late arrival, reads 3.213 ns. Balance the decoder's
@@ -400,8 +404,8 @@ Test mode and scan
 ------------------
 
 Every flop is on one of 16 scan chains from ``scan_in[i]`` to
-``scan_out[i]``. In run ``base`` twelve chains hold 508 flops and four hold
-507, with 12 lockup latches (``sky130_fd_sc_hd__dlxtn_1``) where a chain
+``scan_out[i]``. In run ``r2`` fifteen chains hold 514 flops and one holds
+513 (8,223 flops, ``make scan-shift``), with 12 lockup latches (``sky130_fd_sc_hd__dlxtn_1``) where a chain
 passes between clock trees. Every chain starts and ends on a ``clk_core``
 flop.
 
@@ -455,8 +459,11 @@ includes a macro's delay, timing check or pin load is therefore an estimate:
 - the SRAM power in the static IR drop, which counts each macro at 3 mW above
   its Liberty power
 
-In run ``base`` no timing path runs from an input port to a macro pin or from
-a macro to an output port, so the port arcs of the Liberty models rest on
+A timing session on the final database of run ``r2`` in mode ``func``
+found no timing path from an input port to any of the 568 connected macro
+inputs and none from the 640 macro outputs to an output port (the same
+session found paths from the inputs and from the macros to registers), so
+the port arcs of the Liberty models rest on
 cell views only, apart from the clock insertion that they include.
 
 Rebuilding the views
@@ -470,10 +477,9 @@ Every view is rebuilt from a clean checkout with the installed tools.
    * - View
      - Command
    * - routed database and GDS
-     - ``make flow FLOW_VARIANT=base``, several hours
+     - ``make flow FLOW_VARIANT=r2``, about five hours (``runs/run_r2.rst``)
    * - every hand-off view in ``build/handoff/``
-     - ``make handoff FLOW_VARIANT=base``, 10 min 25 s at 2 threads on run
-       ``base``
+     - ``make handoff FLOW_VARIANT=r2``, 10 min at 2 threads on run ``r2``
    * - read-back of ``build/handoff/`` alone
      - ``make handoff-check``
    * - west pin order in ``doc/generated/``

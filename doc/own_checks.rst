@@ -294,8 +294,9 @@ Results on the current design
 -----------------------------
 
 ``make own-checks FLOW_VARIANT=r2 OWN_CHECKS_FINAL=1`` ran every script on
-the routed database of run ``r2`` (``runs/run_r2.rst``) with the flow's
-extracted parasitics (``6_final.spef``), at commit ``d28e6a4``.
+the final database of run ``r2`` after its post-route ECO
+(``runs/run_r2.rst``, ``runs/eco_r2.rst``), the release 1.0 database, with
+the flow's extracted parasitics (``6_final.spef``), at commit ``7575eaf``.
 
 .. list-table::
    :header-rows: 1
@@ -307,11 +308,13 @@ extracted parasitics (``6_final.spef``), at commit ``d28e6a4``.
        an unknown control output
    * - ``clock-report``
      - passes at ``ss_100C_1v60``: ``clk_core`` mean insertion 3.499 ns
-       (3.234 to 3.831 ns, skew 0.597 ns) against 3.2 to 3.5 ns and 0.6 ns,
-       both met with no margin to spare. Lane clocks at most 1.971 ns with
-       skew at most 0.057 ns. Largest clock-tree slew 0.594 ns, at an
-       antenna diode. Passes at ``ff_n40C_1v95`` (1.377 ns mean, 0.264 ns
-       skew). On run ``r1`` it failed with 3.628 ns and 0.657 ns
+       (3.234 to 3.834 ns, skew 0.600 ns) against 3.2 to 3.5 ns and 0.6 ns,
+       both met with no margin to spare (the skew equals the limit to the
+       printed three digits). Lane clocks at most 1.974 ns with skew at
+       most 0.057 ns. Largest clock-tree slew 0.594 ns, at an antenna
+       diode. Passes at ``ff_n40C_1v95`` (1.377 ns mean, 0.265 ns skew).
+       Before the ECO the skew read 0.597 ns; on run ``r1`` the check
+       failed with 3.628 ns and 0.657 ns
    * - ``gray-skew``
      - passes: worst bus 1.964 ns (lane 0 read pointer) at
        ``ss_100C_1v60`` and 0.617 ns at ``ff_n40C_1v95``, against 3.0 ns

@@ -352,9 +352,14 @@ run on ``78e3dee`` one more. The table gives what now answers each of them.
        enable is low only while branch 2 has no pass, tap read or tap write
        to do, and the runs ``config``, ``lanes`` and ``stop``, which take
        branch 2 out of the mask and back, show no difference. No port shows
-       the extra clocking, so no bench assertion can, and no proof of the
-       branch unit was attempted. The ``mutants`` check sets such a mutant
-       aside when its analysis finishes, which it did not on this design.
+       the extra clocking, so no bench assertion on the ports can, and no
+       proof of the branch unit was attempted. A checker bound into every
+       ``sky130_fd_sc_hd__sdlclkp_4`` (a gated clock must not rise with its
+       enable at 0 while the bench's ``test_mode`` is 0) caught the mutant
+       in run ``qam16``, but sign-off's ``design`` check fails a bench that
+       reaches inside the design (``bench/inside``), so it is not in the
+       bench. The ``mutants`` check sets such a mutant aside when its
+       analysis finishes, which it did not on this design.
    * - register port, ``!reg_ack`` stuck at 1 in the start condition
      - stands on bench assertions. The extra start needs a request that
        rises while ``reg_ack`` is still high, which the handshake forbids.

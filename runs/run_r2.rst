@@ -100,14 +100,12 @@ copies (1.663 ns), on the ``test_mode`` net, and antenna diodes on that net
 and a few others. The gate copies were created after placement, so the
 ``test_mode`` net grew from four gate pins to sixteen across the core after
 its last placement repair. The repairs at global routing did not bring the
-net under the limit; the ``test_mode`` net is held constant by case analysis
-in both modes, and why ``repair_design`` left it was not found. The ECO
-stage was not run on run ``r2`` in this session: it repairs slew on
-extracted parasitics (``runs/eco_r1e.rst``), and its routing takes about an
-hour.
+net under the limit, because case analysis holds ``test_mode`` constant in
+both modes and ``repair_design`` leaves a constant net alone. The ECO stage
+now lifts the case analysis for its slew repair (``runs/eco_r2.rst``).
 
-Sign-off
---------
+Sign-off before the ECO
+-----------------------
 
 ``signoff run signoff/pinite_teq.toml -D variant=r2 -j 10 --record`` on the
 files of ``d28e6a4`` (56 min), with ``signoff/pending`` holding the
@@ -145,5 +143,53 @@ electrical row of run ``r2`` and no rtl row::
 The own checks (``make own-checks FLOW_VARIANT=r2 OWN_CHECKS_FINAL=1``) and
 ``make handoff FLOW_VARIANT=r2`` passed on the same database.
 
-Not run: the post-route ECO stage on run ``r2``, and so no sign-off of the
-database that ``make flow`` would give. A release run was not made.
+After the ECO: sign-off of release 1.0
+--------------------------------------
+
+``make eco FLOW_VARIANT=r2 NUM_CORES=8`` (the ECO of ``7575eaf``, 36 min)
+and ``make gds FLOW_VARIANT=r2`` (5 min) then ran on the routed database
+(``runs/eco_r2.rst``), and the whole sign-off ran again on the files of
+``7575eaf`` with ``signoff/pending`` empty, ``signoff run
+signoff/pinite_teq.toml -D variant=r2 -j 10 --record`` (48 min,
+``build/signoff-r2e``), committed as ``3252651``::
+
+    SIGNOFF PASS pinite_teq: 30 passed; not applicable: frozen, levels,
+    faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+   * - slack
+     - func setup +0.302 ns at ``ss_100C_1v60`` (the same path as before
+       the ECO), hold +0.0098 ns at ``ff_n40C_1v95`` (a scan data pin,
+       ``u_branch_2`` ``weight_ii[17]`` to ``u_branch_0`` ``weight_iq[7]``);
+       shift setup +11.34 ns, hold +0.0098 ns. The ECO's own last report
+       read +0.303 ns and +0.010 ns.
+   * - electrical
+     - 0 pins over the slew, capacitance or fanout limits at any corner;
+       worst slew 0.587 ns at an SRAM address pin at ``ss_100C_1v60``
+   * - clocks
+     - clock-pin slew 83 ps at ``tt_025C_1v80``; ``clk_core`` port skew
+       0.173 ns at ``ss_100C_1v60``
+   * - rtl
+     - 7 of 7 items, 0 differences in 64 random runs
+   * - ir
+     - VDD 0.485% (8.73 mV), VSS 0.477%, at ``clk_core_tap_11_repeat_1``
+   * - drc, lvs, routing, antenna
+     - 0 violations, 236 KLayout rules; 748,926 instances, 155,926 nets
+       and 284 ports compared; 4.93 m of wire
+   * - power
+     - 192.7 mW on the workload at ``tt_025C_1v80`` (clock 49.0 mW)
+
+``make own-checks FLOW_VARIANT=r2 OWN_CHECKS_FINAL=1`` passed on the same
+database (``clk_core`` 3.499 ns mean, 0.600 ns skew at ``ss_100C_1v60``;
+1.377 ns and 0.265 ns at ``ff_n40C_1v95``; Gray-bus skew at most 1.964 ns;
+16 chains of 8,223 flops shift), and so did ``make handoff FLOW_VARIANT=r2``
+(10 min). The release run is recorded in ``runs/release_1_0.rst``.
+
+Not run: detailed routing and the finish stage of run ``r2`` ran at 12
+threads, where ``make flow`` pins 8, so a rebuild from a clean checkout
+gives the same flow but not a bit-identical database; that rebuild (about
+five hours of stages and an hour of sign-off) was not run.

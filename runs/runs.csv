@@ -39,3 +39,5 @@ ctst3 (gate copies and three roots on r1's placement),78a2f1a,clock tree stage t
 r2 clock tree,78a2f1a,clock tree and shift hold (4_cts.odb); placed ss clk_core mean 3.689 ns; rtl check passes on this database,-0.02,-0.02,0.04,,,7757115,
 r2 global route,78a2f1a,global route with repair (5_1_grt.odb); setup -2.045 ns before the timing repair,-0.208,-11.9,0.05,0,,7757115,
 r2 detailed route,78a2f1a,detailed route and three antenna rounds (5_route.odb) at 12 threads,,,,0,0,7757115,
+r2 sign-off before the ECO,d28e6a4 (flow of 78a2f1a),whole sign-off on 6_final.gds without the ECO stage (SIGNOFF OPEN: electrical; 53 slew pins),0.305,0,0.013,0,0,7757115,132185
+r2 after the ECO (release 1.0),7575eaf (ECO; flow of 78a2f1a),post-route ECO and finish (6_final.gds); whole sign-off SIGNOFF PASS on the files of 3252651,0.302,0,0.0098,0,0,7757115,132185
