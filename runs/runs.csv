@@ -41,3 +41,6 @@ r2 global route,78a2f1a,global route with repair (5_1_grt.odb); setup -2.045 ns 
 r2 detailed route,78a2f1a,detailed route and three antenna rounds (5_route.odb) at 12 threads,,,,0,0,7757115,
 r2 sign-off before the ECO,d28e6a4 (flow of 78a2f1a),whole sign-off on 6_final.gds without the ECO stage (SIGNOFF OPEN: electrical; 53 slew pins),0.305,0,0.013,0,0,7757115,132185
 r2 after the ECO (release 1.0),7575eaf (ECO; flow of 78a2f1a),post-route ECO and finish (6_final.gds); whole sign-off SIGNOFF PASS on the files of 3252651,0.302,0,0.0098,0,0,7757115,132185
+rebuild of r2 clock tree,3252651 (clean clone),clock tree and shift hold (4_cts.odb); placed ss clk_core mean 3.589 ns,-0.09,-0.44,0.05,,,7757115,
+rebuild of r2 global route,3252651 (clean clone),global route with repair at slew margin 50 (5_1_grt.odb); 39 min,-0.293,-21.7,0.052,0,,7757115,
+g20 global route,3252651 (slew margin 20 on the command line),global route with repair at slew margin 20 on the rebuild's 4_cts.odb; 28 min,-0.278,-16.8,0.052,,,7757115,
