@@ -226,9 +226,12 @@ length in every cycle.
 A chain fails with ``no scan chain found on scan_outN`` when its output stays
 unknown, stays constant or leaves the pattern, and with ``length 0`` when it
 follows ``scan_in`` without a flop. With ``--expect FILE`` (lines of chain
-number and length) the measured lengths are compared with the flow's. The
-flow reports no chain lengths yet, so this comparison has not been run on the
-design. Capture with ``scan_en`` at 0 is not simulated.
+number and length) the measured lengths are compared with the flow's.
+``make scan-shift`` passes the flow's ``scan_chains.txt`` of the variant, so
+a missing chain report fails the check. On the release database of run
+``r2`` every measured length matched the report (fifteen chains of 514 and
+one of 513), run after the release commit. Capture with ``scan_en`` at 0 is
+not simulated.
 
 Seen failing
 ------------

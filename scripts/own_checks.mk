@@ -65,4 +65,4 @@ elastic-figures:
 	cd $(OWN_CHECKS_ROOT) && PDK_ROOT=$(PDK_ROOT) $(PYTHON) scripts/elastic_figures.py --out $(OWN_CHECKS_OUT)/elastic
 
 scan-shift:
-	cd $(OWN_CHECKS_ROOT) && PDK_ROOT=$(PDK_ROOT) scripts/scan_shift.sh --out $(OWN_CHECKS_OUT)/scan
+	cd $(OWN_CHECKS_ROOT) && PDK_ROOT=$(PDK_ROOT) scripts/scan_shift.sh --expect $(OWN_CHECKS_RESULTS)/scan_chains.txt --out $(OWN_CHECKS_OUT)/scan
