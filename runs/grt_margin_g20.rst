@@ -35,7 +35,9 @@ larger margin buys at global routing.
      - 28 min at 6 threads
 
 At global routing the smaller margin loses nothing in setup and saves about
-13 minutes. The variant was not routed in detail, so what it leaves to the
+13 minutes. Its detailed routing was started at 6 threads beside the
+rebuild's and stopped after 47 minutes, unfinished, to give the rebuild the
+cores, so what it leaves to the
 ECO after routing (diode pins over the slew limit) was not measured, and the
 committed margin stays at 50 until a routed run shows that the ECO clears
 the rest.
