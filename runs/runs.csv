@@ -44,3 +44,4 @@ r2 after the ECO (release 1.0),7575eaf (ECO; flow of 78a2f1a),post-route ECO and
 rebuild of r2 clock tree,3252651 (clean clone),clock tree and shift hold (4_cts.odb); placed ss clk_core mean 3.589 ns,-0.09,-0.44,0.05,,,7757115,
 rebuild of r2 global route,3252651 (clean clone),global route with repair at slew margin 50 (5_1_grt.odb); 39 min,-0.293,-21.7,0.052,0,,7757115,
 g20 global route,3252651 (slew margin 20 on the command line),global route with repair at slew margin 20 on the rebuild's 4_cts.odb; 28 min,-0.278,-16.8,0.052,,,7757115,
+rebuild of r2 after the ECO,3252651 (clean clone),post-route ECO on the rebuild's routed database; ECO after-report (not sign-off); 31 slew pins on clock nets,-0.182,,0.005,,,7757115,
