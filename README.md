@@ -43,7 +43,7 @@ Closed, with nothing in `signoff/pending`. What is thin or left out:
 - The `clk_core` window is met with no margin: mean 3.499 ns against at most 3.5 ns and skew 0.600 ns against at most 0.6 ns at `ss_100C_1v60` (the ECO moved the skew from 0.597 ns). Any layout change can take it out again. With an ideal edge at the port, `make handoff`'s latency file reads 3.213 ns, because the port drives four `clkbuf_16` inputs (`doc/integration.rst`).
 - Hold is closed with 9.8 ps at `ff_n40C_1v95`, on a scan data pin.
 - Timing through the SRAMs rests on their typical-only view with a 10% derate, so those figures are estimates.
-- `make signoff` from a clean checkout was not run for the release (see above).
+- `make signoff` from a clean checkout was not run for the release (see above). A rebuild started afterwards in a clean clone of `3252651` got to its sign-off, with no verdict before it was stopped, and its ECO's own figures show that it does not close: func setup -0.182 ns on four `u_soft_mapper` registers, and 31 pins over the slew limit on two side-root `clk_core` nets that carry antenna diodes and that `repair_design` skips as clock nets (`runs/rebuild_r2.rst`). Until a rebuild passes, the sign-off stands on the release database only, not on the flow.
 - Four mutants survive, within the `mutants` check's bar: the channel-state macro's inverted clock stands on a proof, two register-port mutants on bench assertions of the host's handshake, and branch 2's clock gate with its test input stuck at 1 on reasoning alone, since no port shows it and sign-off's `design` check bars a bench that reaches inside the design (`doc/verification.rst`).
 
 How the last misses were closed:
