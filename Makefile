@@ -44,25 +44,44 @@ cts: views
 	$(ORFS) cts
 	$(MAKE) shift-hold
 
-# Hold repair in scan shift on the repaired tree, written over 4_cts.odb
+# Hold repair in scan shift on the repaired tree, written over 4_cts.odb. The stage is keyed on
+# content: it runs again only when the tree stage's database or the stage's own files differ from
+# those of its last run, or 4_cts.odb is no longer the one that it wrote.
+SHIFT_HOLD_FILES = flow/scripts/shift_hold.tcl flow/scripts/pre_global_route.tcl flow/scripts/conb_padding.tcl \
+  flow/constraints/pinite_teq_shift.sdc
+SHIFT_HOLD_ENV = PINITE_SHIFT_SDC=$(CURDIR)/flow/constraints/pinite_teq_shift.sdc MACRO_VIEWS=$(CURDIR)/build/flow/macros \
+  FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS_DIR=$(CURDIR)/flow/scripts PDK_ROOT=$(PDK_ROOT)
+
+# $(call shift_hold,stage input written by ORFS,copy kept as the functional database,log)
+define shift_hold
+	@key=$$(cat $(RESULTS)/$(2) $(SHIFT_HOLD_FILES) | md5sum | cut -c1-32); \
+	state=$(RESULTS)/$(basename $(3)).state; \
+	if [ -f $(RESULTS)/$(1) ] && [ -f $$state ] && \
+	  [ "$$(cat $$state)" = "$$key $$(md5sum < $(RESULTS)/$(1) | cut -c1-32)" ]; then \
+	  echo "$(3): up to date"; exit 0; fi; \
+	set -e; \
+	$(SHIFT_HOLD_ENV) SHIFT_HOLD_IN=$(CURDIR)/$(RESULTS)/$(2) SHIFT_HOLD_OUT=$(CURDIR)/$(RESULTS)/$(1) \
+	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) -log $(CURDIR)/$(LOGS)/$(3).log flow/scripts/shift_hold.tcl; \
+	echo "$$key $$(md5sum < $(RESULTS)/$(1) | cut -c1-32)" > $$state
+endef
+
 shift-hold:
-	cp $(RESULTS)/4_1_cts.odb $(RESULTS)/4_1_cts_func.odb
-	SHIFT_HOLD_IN=$(CURDIR)/$(RESULTS)/4_1_cts_func.odb SHIFT_HOLD_OUT=$(CURDIR)/$(RESULTS)/4_cts.odb \
-	  PINITE_SHIFT_SDC=$(CURDIR)/flow/constraints/pinite_teq_shift.sdc MACRO_VIEWS=$(CURDIR)/build/flow/macros \
-	  FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS_DIR=$(CURDIR)/flow/scripts PDK_ROOT=$(PDK_ROOT) \
-	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/shift_hold.tcl | tee $(CURDIR)/$(LOGS)/4_2_shift_hold.log
+	@# A tree database newer than the kept copy is a new tree stage's output
+	@if [ ! -f $(RESULTS)/4_1_cts_func.odb ] || [ $(RESULTS)/4_1_cts.odb -nt $(RESULTS)/4_1_cts_func.odb ]; then \
+	  cp $(RESULTS)/4_1_cts.odb $(RESULTS)/4_1_cts_func.odb; fi
+	$(call shift_hold,4_cts.odb,4_1_cts_func.odb,4_2_shift_hold)
 
 grt: views
 	$(ORFS) grt
 	$(MAKE) shift-hold-grt
 
-# Hold repair in scan shift again after the repair at global routing, written over 5_1_grt.odb
+# Hold repair in scan shift again after the repair at global routing, written over 5_1_grt.odb.
+# 5_1_grt.odb is a new global routing stage's output when it is not the one that this stage wrote.
 shift-hold-grt:
-	cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_func.odb
-	SHIFT_HOLD_IN=$(CURDIR)/$(RESULTS)/5_1_grt_func.odb SHIFT_HOLD_OUT=$(CURDIR)/$(RESULTS)/5_1_grt.odb \
-	  PINITE_SHIFT_SDC=$(CURDIR)/flow/constraints/pinite_teq_shift.sdc MACRO_VIEWS=$(CURDIR)/build/flow/macros \
-	  FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS_DIR=$(CURDIR)/flow/scripts PDK_ROOT=$(PDK_ROOT) \
-	  $(OPENROAD) -exit -no_init -threads $(NUM_CORES) flow/scripts/shift_hold.tcl | tee $(CURDIR)/$(LOGS)/5_1_shift_hold.log
+	@state=$(RESULTS)/5_1_shift_hold.state; \
+	if [ ! -f $$state ] || [ "$$(cut -d' ' -f2 $$state)" != "$$(md5sum < $(RESULTS)/5_1_grt.odb | cut -c1-32)" ]; then \
+	  cp $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt_func.odb; fi
+	$(call shift_hold,5_1_grt.odb,5_1_grt_func.odb,5_1_shift_hold)
 
 route: views
 	$(ORFS) route

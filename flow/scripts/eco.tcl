@@ -95,9 +95,91 @@ foreach inst [$block getInsts] {
 set before [net_signatures]
 progress "recorded [dict size $before] nets"
 
-# Repair slew, capacitance, setup and hold in the functional mode with the flow's margins, and hold
-# in scan shift. The slew and capacitance margins cover the nets that the resizer splits, which are
-# timed on placement estimates until they are routed and extracted again.
+# Repair slew, capacitance, setup and hold in the functional mode, and hold in scan shift. The
+# slew and capacitance margins cover the nets that the resizer splits, which are timed on
+# placement estimates until they are routed and extracted again. For the same reason the repair
+# aims above zero: in the clean rebuild of run r2 a setup repair to +0.002 ns on estimates came
+# out at -0.182 ns once routed and extracted (u_soft_mapper square[0]), and hold at +0.005 ns.
+set setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0.25}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0.02}]
+
+# repair_design leaves clock nets alone. After detailed routing, the antenna diodes on a long
+# side-root chain net of clk_core (1,570 um from its last clkbuf_16 to an SRAM tap in the rebuild
+# of run r2) took its slew over the limit. Each clock net with a slew miss gets a clkbuf_16 halfway
+# between its driver and the middle of its loads, which then drives all the loads; a net still
+# over the limit is split again, up to three times.
+proc clear_of_macros {x y} {
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set halo [expr {12 * [$::block getDbUnitsPerMicron]}]
+    set x0 [expr {[$box xMin] - $halo}]; set y0 [expr {[$box yMin] - $halo}]
+    set x1 [expr {[$box xMax] + $halo}]; set y1 [expr {[$box yMax] + $halo}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      lassign [lindex [lsort -real -index 0 $moves] 0] distance x y
+    }
+  }
+  return [list $x $y]
+}
+proc clock_slew_nets {} {
+  set report $::env(ECO_WORK)/${::mode}_clock_slew.rpt
+  report_check_types -max_slew -violators -digits 3 > $report
+  set names {}
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} continue
+    set net [$::block findNet [get_full_name [get_nets -of_objects $pin]]]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [$net getName] ni $names} {
+      lappend names [$net getName]
+    }
+  }
+  close $stream
+  return $names
+}
+proc split_clock_nets {} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set split 0
+  for {set round 0} {$round < 3} {incr round} {
+    set names [clock_slew_nets]
+    if {[llength $names] == 0} break
+    foreach name $names {
+      set net [$::block findNet $name]
+      set driver ""
+      set loads {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {[$iterm isOutputSignal]} {
+          set driver [list $x $y]
+        } else {
+          lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+      }
+      if {$driver eq "" || [llength $loads] == 0} continue
+      set x [expr {([lindex $driver 0] + $sum_x / [llength $loads]) / 2.0}]
+      set y [expr {([lindex $driver 1] + $sum_y / [llength $loads]) / 2.0}]
+      lassign [clear_of_macros $x $y] x y
+      set buffer eco_clock_split_$split
+      insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets $name] -load_pins [get_pins $loads] \
+        -buffer_name $buffer -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+      foreach term {A X} {
+        [[[$::block findInst $buffer] findITerm $term] getNet] setSigType CLOCK
+      }
+      puts [format "eco: clock net %s split by %s at (%.0f, %.0f) um, %d loads" $name $buffer \
+        [expr {$x / $dbu}] [expr {$y / $dbu}] [llength $loads]]
+      incr split
+    }
+  }
+  progress "split $split clock nets, [llength [clock_slew_nets]] still over the slew limit"
+}
+
 if {$mode eq "func"} {
   # Case analysis holds test_mode (and scan_en, in the constraints' sign-off form) constant, and
   # repair_design leaves a constant net as it is. The test_mode net to the clock gate copies spans
@@ -114,10 +196,11 @@ if {$mode eq "func"} {
     set_case_analysis 0 $port
   }
   progress "repaired slew and capacitance"
-  repair_timing -setup -setup_margin 0.0 -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  split_clock_nets
+  repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
   progress "repaired setup"
 }
-repair_timing -hold -hold_margin 0.0 -match_cell_footprint -verbose
+repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
 progress "repaired hold"
 report_mode repaired
 
