@@ -150,6 +150,7 @@ proc split_clock_nets {} {
       set net [$::block findNet $name]
       set driver ""
       set loads {}
+      set load_iterms {}
       set sum_x 0.0
       set sum_y 0.0
       foreach iterm [$net getITerms] {
@@ -158,6 +159,7 @@ proc split_clock_nets {} {
           set driver [list $x $y]
         } else {
           lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+          lappend load_iterms $iterm
           set sum_x [expr {$sum_x + $x}]
           set sum_y [expr {$sum_y + $y}]
         }
@@ -166,13 +168,22 @@ proc split_clock_nets {} {
       set x [expr {([lindex $driver 0] + $sum_x / [llength $loads]) / 2.0}]
       set y [expr {([lindex $driver 1] + $sum_y / [llength $loads]) / 2.0}]
       lassign [clear_of_macros $x $y] x y
-      set buffer eco_clock_split_$split
       insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -net [get_nets $name] -load_pins [get_pins $loads] \
-        -buffer_name $buffer -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
-      foreach term {A X} {
-        [[[$::block findInst $buffer] findITerm $term] getNet] setSigType CLOCK
+        -buffer_name eco_clock_split_$split -location [list [expr {$x / $dbu}] [expr {$y / $dbu}]]
+      # The tool appends a number to the name, so the buffer is found as the loads' new driver
+      set new_net [[lindex $load_iterms 0] getNet]
+      set buffer ""
+      foreach iterm [$new_net getITerms] {
+        if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
       }
-      puts [format "eco: clock net %s split by %s at (%.0f, %.0f) um, %d loads" $name $buffer \
+      if {$buffer eq "" || ![string match eco_clock_split_$split* [$buffer getName]]} {
+        puts "eco: FAIL: no buffer was inserted on clock net $name"
+        exit 1
+      }
+      foreach term {A X} {
+        [[$buffer findITerm $term] getNet] setSigType CLOCK
+      }
+      puts [format "eco: clock net %s split by %s at (%.0f, %.0f) um, %d loads" $name [$buffer getName] \
         [expr {$x / $dbu}] [expr {$y / $dbu}] [llength $loads]]
       incr split
     }
