@@ -20,6 +20,13 @@ source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
 progress "read [llength [$block getInsts]] instances from $::env(ECO_IN)"
 
+# A repair session takes out the fill before it reads any parasitics. On a database that this
+# stage had routed and filled itself, remove_fillers after read_spef left the resizer stopping with
+# EST-0104 (inconsistent parasitics state), which ended the second round of the rebuild of run r2.
+if {$::env(ECO_OUT) ne ""} {
+  remove_fillers
+}
+
 # Extract each corner with the kit's own rules, maximum RC for slow and minimum RC for fast, in a
 # report session only. Extraction reorders the wires of every net, and detailed routing then
 # stops on some of them (DRT-1010), so a repair session reads the report session's SPEF instead.
@@ -86,8 +93,7 @@ proc net_signatures {} {
   return $signatures
 }
 
-# Take out the fill and record the placement
-remove_fillers
+# Record the placement
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
@@ -140,6 +146,87 @@ proc clock_slew_nets {} {
   close $stream
   return $names
 }
+# Each SRAM clock pin hangs on a side-root chain of its own, which clock_balance.tcl delays to the
+# registers' arrival on placement estimates. Once routed and extracted, a long chain arrives later
+# than its estimate: in the rebuild of run r2 clk0 of u_block_buffer_1's even SRAM came 0.09 ns after
+# the latest register and set the clk_core skew to 0.70 ns. Each SRAM clock pin outside the
+# registers' late arrival range at the slow corner, narrowed by 0.03 ns at both ends, gets the delay cells of its own chain
+# stepped along this ladder, one step at a time, until it is inside or no step is left.
+set ::sram_clock_ladder {
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_2
+  sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_1
+}
+# With both corners loaded, a pin's max arrival is the slow corner's late arrival, and its min
+# arrival the fast corner's early one, so the ranges compare late arrivals at the slow corner.
+proc clock_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+proc sram_chain_cells {pin} {
+  # The cells of the pin's own chain: each drives one load, up to the first shared net
+  set cells {}
+  while 1 {
+    set net [get_nets -of_objects $pin]
+    set loads 0
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      if {![string match *__diode* [get_property [get_cells -of_objects $load] ref_name]]} { incr loads }
+    }
+    if {$loads > 1} break
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} break
+    set cell [get_cells -of_objects $driver]
+    lappend cells $cell
+    set pin [get_pins -quiet [get_full_name $cell]/A]
+    if {[llength $pin] != 1} break
+  }
+  return $cells
+}
+proc trim_sram_clocks {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match sky130_sram_* $ref] || [string match sky130_fd_sc_hd__dlxtn* $ref]} continue
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name $clocks] ne "clk_core"} continue
+    lappend arrivals [clock_arrival $pin]
+  }
+  set arrivals [lsort -real $arrivals]
+  set low [expr {[lindex $arrivals 0] + 0.03}]
+  set high [expr {[lindex $arrivals end] - 0.03}]
+  puts [format "eco: clk_core registers arrive %.3f to %.3f ns late at the slow corner, SRAM clock pins are held to %.3f to %.3f ns" \
+    [lindex $arrivals 0] [lindex $arrivals end] $low $high]
+  set steps 0
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
+    foreach port {clk0 clk1} {
+      set pin [get_pins [get_full_name $cell]/$port]
+      set before [clock_arrival $pin]
+      for {set step 0} {$step < 6} {incr step} {
+        set arrival [clock_arrival $pin]
+        if {$arrival >= $low && $arrival <= $high} break
+        set later [expr {$arrival < $low}]
+        # Step the delay cell nearest the pin that can still move the right way
+        set moved 0
+        foreach chain_cell [sram_chain_cells $pin] {
+          set index [lsearch -exact $::sram_clock_ladder [get_property $chain_cell ref_name]]
+          if {$index < 0} continue
+          set next [expr {$later ? $index + 1 : $index - 1}]
+          if {$next < 0 || $next >= [llength $::sram_clock_ladder]} continue
+          replace_cell $chain_cell [lindex [get_lib_cells */[lindex $::sram_clock_ladder $next]] 0]
+          set moved 1
+          incr steps
+          break
+        }
+        if {!$moved} break
+      }
+      set after [clock_arrival $pin]
+      if {abs($after - $before) > 1e-4 || $after < $low || $after > $high} {
+        puts [format "eco: %s clock arrival %.3f to %.3f ns%s" [get_full_name $pin] $before $after \
+          [expr {$after < $low || $after > $high ? ", outside the range" : ""}]]
+      }
+    }
+  }
+  progress "stepped $steps SRAM clock delay cells"
+}
+
 proc split_clock_nets {} {
   set dbu [$::block getDbUnitsPerMicron]
   set split 0
@@ -208,6 +295,7 @@ if {$mode eq "func"} {
   }
   progress "repaired slew and capacitance"
   split_clock_nets
+  trim_sram_clocks
   repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
   progress "repaired setup"
 }
