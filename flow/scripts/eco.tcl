@@ -296,7 +296,17 @@ if {$mode eq "func"} {
   progress "repaired slew and capacitance"
   split_clock_nets
   trim_sram_clocks
-  repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  # A round after the first reads this stage's own routed output. In such a session the resizer
+  # takes its global-routing paths, with no global routing loaded, and openroad crashed in
+  # GlobalRouter::getPinGridPositions on a rebuffering move and in GlobalRouter::addDirtyNet on a
+  # sizing move (round 2 of the rebuild of run r2, and two trial sessions on its round-1 output),
+  # while hold buffers went in cleanly. A later round therefore repairs hold only, and a setup miss
+  # left after the first round stays for sign-off to report.
+  if {[string match 5_4_eco* [file tail $::env(ECO_IN)]]} {
+    progress "a later round: no setup repair (setup [format %.3f [sta::worst_slack -max -corner slow]] ns)"
+  } else {
+    repair_timing -setup -setup_margin $setup_margin -match_cell_footprint -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  }
   progress "repaired setup"
 }
 repair_timing -hold -hold_margin $hold_margin -match_cell_footprint -verbose
