@@ -107,7 +107,9 @@ or run that covers it. Runs are named as the testbench names them
        routed run ``r2`` after its ECO (release 1.0) the mean insertion is
        3.499 ns and the skew 0.600 ns at ``ss_100C_1v60`` (1.377 ns and
        0.265 ns at ``ff_n40C_1v95``), inside the window with no margin to
-       spare
+       spare; on the clean rebuild of the committed flow
+       (``runs/clean_signoff.rst``) 3.397 ns and 0.434 ns at
+       ``ss_100C_1v60``, 1.343 ns and 0.262 ns at ``ff_n40C_1v95``
    * - DR-11
      - A block in which every lane is zero gives zero energy, and the zero
        taps that it stores keep every later block at zero.

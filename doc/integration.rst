@@ -296,6 +296,15 @@ that the decoder's registers see the block's mean insertion at both
 corners. Note that the slow-to-fast ratio of the block's tree is 2.7, so a
 tree built from other cells or wire lengths will match at one corner only.
 
+The figures above are release 1.0's database. The committed flow, rebuilt
+from a clean clone, gives a different layout of the same netlist
+(``runs/clean_signoff.rst``): there the latency file reads 2.904, 3.118 and
+3.462 ns (earliest, mean, latest) with 0.558 ns of skew for ``clk_core`` at
+``ss_100C_1v60``, 1.072, 1.158 and 1.280 ns with 0.208 ns at
+``ff_n40C_1v95``, and ``make clock-report`` a mean of 3.397 ns with 0.434 ns
+of skew at ``ss_100C_1v60``. Balance the decoder against the figures of the
+database that is delivered, from its own ``pinite_teq_clock_latency.txt``.
+
 The lane trees are within the 3.0 ns and 0.5 ns that the lane receivers'
 budget assumes, at both corners. ``reg_clk`` has no target of its own.
 

@@ -47,11 +47,6 @@ Stage by stage
      - 2 h 31 min: ``repair_design`` 110 min for 4,786 slew misses, setup
        -0.208 ns
 
-Run ``r2``'s ``repair_design`` at global routing took 7.7 times as long as
-the rebuild's for about the same number of misses, at the same thread count.
-Run ``r2`` shared the machine with other layout runs at the time, so its
-time reflects the load, not the slew margin alone.
-
    * - detailed routing and antenna repair
      - 79 min: 47,751 markers after the first pass, 0 after the first call
        (34 min); antenna rounds then added 353, 52, 30, 18 and 11 diodes,
@@ -72,6 +67,11 @@ time reflects the load, not the slew margin alone.
        ``u_soft_mapper`` ``square[0]`` registers; the repair had estimated
        +0.002 ns), hold +0.005 ns, 31 pins over the slew limit
      - 36 min; setup +0.303 ns, hold +0.010 ns, 0 slew pins
+
+Run ``r2``'s ``repair_design`` at global routing took 7.7 times as long as
+the rebuild's for about the same number of misses, at the same thread count.
+Run ``r2`` shared the machine with other layout runs at the time, so its
+time reflects the load, not the slew margin alone.
 
 So the committed flow, rebuilt, reaches detailed routing with misses that
 run ``r2`` did not have after routing: setup on the soft mapper's squares,
@@ -110,3 +110,10 @@ or a wider driver at the two delay cells' nets (a clock-net repair in the
 tree stage or the ECO, which ``repair_design`` will not do), antenna repair
 on the trunk by layer change rather than diodes, and a setup margin in the
 ECO's repair so that routing's 0.18 ns does not cross zero. None was tried.
+
+Afterwards
+----------
+
+The three misses were read on this routed database and fixed in the ECO
+(``runs/eco_rebuild_r2.rst``); the rebuild then signed off
+(``runs/clean_signoff.rst``).

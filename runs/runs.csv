@@ -45,3 +45,5 @@ rebuild of r2 clock tree,3252651 (clean clone),clock tree and shift hold (4_cts.
 rebuild of r2 global route,3252651 (clean clone),global route with repair at slew margin 50 (5_1_grt.odb); 39 min,-0.293,-21.7,0.052,0,,7757115,
 g20 global route,3252651 (slew margin 20 on the command line),global route with repair at slew margin 20 on the rebuild's 4_cts.odb; 28 min,-0.278,-16.8,0.052,,,7757115,
 rebuild of r2 after the ECO,3252651 (clean clone),post-route ECO on the rebuild's routed database; ECO after-report (not sign-off); 31 slew pins on clock nets,-0.182,,0.005,,,7757115,
+rebuild of r2 ECO round 1 (fixed ECO),6dcd3c9 (clean clone of 3252651 through routing),post-route ECO round 1 on the rebuild's routed database; ECO after-report; 3 shift hold misses,0.014,,-0.129,,,7757115,
+rebuild A after the ECO,208d746 (clean clone of 3252651 through routing),ECO round 2 and finish (6_final.gds); whole sign-off with --record SIGNOFF PASS,0.010004,0,0.024896,0,0,7757115,132185
