@@ -328,6 +328,14 @@ the flow's extracted parasitics (``6_final.spef``), at commit ``7575eaf``.
      - passes: the 0011 pattern shifts through all 16 chains of ``6_final.v``
        (8,223 flops, 1,092 shift cycles)
 
+On the clean rebuild of the committed flow (``runs/clean_signoff.rst``,
+rebuild A, at commit ``208d746``) every script passes too: ``clk_core`` mean
+3.397 ns with skew 0.434 ns (3.199 to 3.633 ns) at ``ss_100C_1v60`` and
+1.343 ns with 0.262 ns at ``ff_n40C_1v95``, lane clocks at most 1.999 ns with
+skew at most 0.035 ns, largest clock-tree slew 0.625 ns (an antenna diode);
+Gray buses at most 1.876 ns and 0.607 ns; the elastic figures as above; 16
+chains and 8,223 flops, every length as the flow's ``scan_chains.txt``.
+
 On the placed database, with bare clock nets, both timing scripts found every
 pin that they look for: 2,462 register and SRAM clock pins (1,550 on
 ``clk_core``, 208 on each lane clock and 80 on ``reg_clk``), 2,477 clock-tree

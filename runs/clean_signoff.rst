@@ -124,7 +124,7 @@ Own checks on its final database with ``6_final.spef``:
 Rebuild B: make signoff in one clone
 ------------------------------------
 
-``make signoff FLOW_VARIANT=r2 NUM_CORES=8`` was started at 08:59 UTC in a
+``make signoff FLOW_VARIANT=r2 NUM_CORES=8`` was started at 08:54 UTC in a
 fresh clone of ``976e992``. While it ran, the clone was fast-forwarded three
 times, each time before the ECO stage that the new commits changed:
 
@@ -143,6 +143,9 @@ times, each time before the ECO stage that the new commits changed:
    * - 11:42
      - ``208d746``
      - detailed routing
+   * - 13:23
+     - ``e6676ed``
+     - ECO round 2; records, README and ``runs/signoff.csv`` only
 
 The commits between ``976e992`` and ``208d746`` change ``flow/scripts/eco.tcl``
 only, which the flow reads first when the ECO starts (each openroad session
@@ -157,7 +160,15 @@ changed). Its stage outputs compare with rebuild A's:
   routing's violation counts and antenna rounds matched pass for pass.
 - ECO round 1 gave the same figures as rebuild A's (before: setup -0.333 ns,
   18 hold and 71 slew misses; after: func setup +0.014 ns, hold +0.070 and
-  +0.004 ns).
+  +0.004 ns), and both rounds' output databases (``5_4_eco.odb``,
+  ``5_4_eco_r2.odb``) are byte-identical to rebuild A's. After round 2 both
+  modes were clean (func setup +0.013 ns, hold +0.025 ns at
+  ``ff_n40C_1v95``), as in rebuild A. The ECO took 77 min with its two
+  rounds, on a machine that ran rebuild A's sign-off and own checks beside it.
 
-Its ECO, finish, sign-off, own checks and hand-off had not finished when this
-record was committed.
+Stage times (UTC, from the logs): synthesis 08:54 to 08:57, floorplan to
+08:58, placement to 09:34, clock tree and shift hold to 09:42, global routing
+and shift hold to 10:28, detailed routing with five antenna rounds to 12:25
+(with rebuild A's ECO trials beside it), the ECO to 13:42, finish from 13:42.
+
+FRESH_RESULT
