@@ -171,4 +171,17 @@ Stage times (UTC, from the logs): synthesis 08:54 to 08:57, floorplan to
 and shift hold to 10:28, detailed routing with five antenna rounds to 12:25
 (with rebuild A's ECO trials beside it), the ECO to 13:42, finish from 13:42.
 
-FRESH_RESULT
+``make signoff`` ended ``make signoff: PASS`` at 15:02 UTC, 6 h 8 min after
+it started:
+
+- sign-off (``build/signoff-full``, ``-j 8``, 13:53 to 14:35): SIGNOFF PASS,
+  30 passed; not applicable: lock (the clone has no ``../shared/lock`` beside
+  it, so nothing was compared), frozen, levels, faults. ``record`` passed,
+  20 of 20 figures within its bounds of ``runs/signoff.csv`` from rebuild A,
+  and every figure of its ``report.json`` that rebuild A's record lists
+  (slacks at each mode and corner, power, IR drop, wire length, cells, clock
+  slew) is equal to rebuild A's.
+- own checks on ``6_final.odb`` with ``6_final.spef``: PASS, with the figures
+  of rebuild A (``clk_core`` 3.397 ns and 0.434 ns at ``ss_100C_1v60``).
+- ``make handoff``: PASS, every view read back; the latency file equals
+  rebuild A's.

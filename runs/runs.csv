@@ -47,3 +47,4 @@ g20 global route,3252651 (slew margin 20 on the command line),global route with 
 rebuild of r2 after the ECO,3252651 (clean clone),post-route ECO on the rebuild's routed database; ECO after-report (not sign-off); 31 slew pins on clock nets,-0.182,,0.005,,,7757115,
 rebuild of r2 ECO round 1 (fixed ECO),6dcd3c9 (clean clone of 3252651 through routing),post-route ECO round 1 on the rebuild's routed database; ECO after-report; 3 shift hold misses,0.014,,-0.129,,,7757115,
 rebuild A after the ECO,208d746 (clean clone of 3252651 through routing),ECO round 2 and finish (6_final.gds); whole sign-off with --record SIGNOFF PASS,0.010004,0,0.024896,0,0,7757115,132185
+rebuild B (make signoff),976e992 fast-forwarded to e6676ed (fresh clone),make signoff: PASS in 6 h 8 min; SIGNOFF PASS with record; own checks and handoff PASS,0.010004,0,0.024896,0,0,7757115,132185

@@ -8,7 +8,7 @@ The picture shows the routing layers of the GDS that the committed flow builds f
 
 ## Sign-off
 
-The database that the committed flow builds in a clean clone signs off: the whole sign-off of that rebuild's final database gave SIGNOFF PASS in modes `func` and `shift` at `ss_100C_1v60`, `tt_025C_1v80` and `ff_n40C_1v95`, and every own check and `make handoff` pass on the same database (`runs/clean_signoff.rst`). A second rebuild, `make signoff` itself from one fresh clone, was still running when this was committed; `runs/clean_signoff.rst` records how far it got.
+The database that the committed flow builds in a clean clone signs off: the whole sign-off of that rebuild's final database gave SIGNOFF PASS in modes `func` and `shift` at `ss_100C_1v60`, `tt_025C_1v80` and `ff_n40C_1v95`, and every own check and `make handoff` pass on the same database (`runs/clean_signoff.rst`). `make signoff FLOW_VARIANT=r2 NUM_CORES=8` itself, run from a fresh clone, ended `make signoff: PASS` in 6 h 8 min (rebuild B in `runs/clean_signoff.rst`): SIGNOFF PASS with its `record` check within the bounds of `runs/signoff.csv`, every own check and `make handoff` passing, on a database whose ECO outputs are byte-identical to the recorded rebuild's. That clone was fast-forwarded during the run from `976e992` to `e6676ed`; the commits changed only `flow/scripts/eco.tcl` before its ECO started, then records, as `runs/clean_signoff.rst` lists.
 
 The rebuild's stages up to detailed routing ran as `make signoff` in a clean clone of `3252651`, whose flow files up to routing are those of `208d746`; its post-route ECO, the finish stage, the sign-off with `--record` (`runs/signoff.csv`), the own checks and `make handoff` then ran in the same clone with the files of `208d746`. The ECO there needed three fixes, found on that routed database (`runs/eco_rebuild_r2.rst`): clock nets over the slew limit are split with a buffer, the SRAM clock pins are trimmed into the registers' arrival range, and setup and hold are repaired with margins, with a second round for what routing leaves.
 
@@ -87,7 +87,7 @@ CI runs `make ci`, which `.ci/run` calls. It runs the lock, design, bench, cover
 make ci
 ```
 
-`make signoff` builds every stage from synthesis to GDS (`make flow`, the ECO included), then runs the sign-off, the own checks on the final database and `make handoff`, and fails at the end if any failed. The shift hold stages and the ECO are keyed on the content of their inputs, so a resumed `make signoff` redoes no finished stage. At 8 threads the stages take about four and a half hours (placement 36 min, global routing 40 min, detailed routing with its antenna rounds 80 to 100 min, the ECO's two rounds 90 min with other runs beside it) and the sign-off about an hour; it runs outside CI. The rebuild was made with `FLOW_VARIANT=r2`:
+`make signoff` builds every stage from synthesis to GDS (`make flow`, the ECO included), then runs the sign-off, the own checks on the final database and `make handoff`, and fails at the end if any failed. The shift hold stages and the ECO are keyed on the content of their inputs, so a resumed `make signoff` redoes no finished stage. At 8 threads the whole of it took 6 h 8 min in rebuild B: placement 36 min, global routing 46 min, detailed routing with five antenna rounds 117 min and the ECO's two rounds 77 min (both with other runs beside them), the sign-off 42 min, the own checks and hand-off views 27 min. It runs outside CI. The rebuild was made with `FLOW_VARIANT=r2`:
 
 ```
 make signoff FLOW_VARIANT=r2
