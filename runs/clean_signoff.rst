@@ -175,8 +175,8 @@ and shift hold to 10:28, detailed routing with five antenna rounds to 12:25
 it started:
 
 - sign-off (``build/signoff-full``, ``-j 8``, 13:53 to 14:35): SIGNOFF PASS,
-  30 passed; not applicable: lock (the clone has no ``../shared/lock`` beside
-  it, so nothing was compared), frozen, levels, faults. ``record`` passed,
+  30 passed; not applicable: lock (it found no locked copy to compare with
+  from the clone's folder), frozen, levels, faults. ``record`` passed,
   20 of 20 figures within its bounds of ``runs/signoff.csv`` from rebuild A,
   and every figure of its ``report.json`` that rebuild A's record lists
   (slacks at each mode and corner, power, IR drop, wire length, cells, clock
