@@ -39,3 +39,50 @@ Given a database that does not exist, it printed
 ``check_floorplan: FAIL no database at ...`` and exited with 1.
 
 The unmodified floorplan passed all 89 items.
+
+Spare cells removed
+-------------------
+
+The spare cell items were shown to fail on the global placement with scan
+chains of the clean rebuild of run r2. ``flow/scripts/spare_cells.tcl`` was
+run on ``3_3_place_gp.odb`` and the result passed all 97 items. A copy (with
+``1_synth.odb`` beside it) then lost the four clusters within 250 um of
+(2000, 1100) um and the ``xor2`` of cluster 3, by these odb calls in
+``openroad -python``. The flag is cleared first, because odb refuses to
+destroy a dont_touch instance (ODB-0362)::
+
+    for inst in list(block.getInsts()):
+        match = re.match(r"spare_(\d+)_", inst.getName())
+        if (match and match.group(1) in doomed) or inst.getName() == "spare_3_xor2_0":
+            inst.setDoNotTouch(False)
+            odb.dbInst_destroy(inst)
+
+    removed 49 spare cells, clusters ['33', '39', '40', '45'] and spare_3_xor2_0
+
+The check failed on the mix and on the reach, and exited with 1::
+
+    check_floorplan: FAIL spare mix in every cluster: cluster 3 with 0 xor2
+    check_floorplan: FAIL farthest logic cell from a spare cluster: 486 um at (1943, 1114) um, at most 250
+    check_floorplan: 95 passed, 2 failed
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Spare cells
+     - Clusters
+     - Farthest logic cell
+     - Result
+   * - with the spare cells
+     - 1,380
+     - 115
+     - 204 um
+     - 97 passed
+   * - four clusters and one ``xor2`` removed
+     - 1,331
+     - 111
+     - 486 um
+     - 2 failed
+
+The count item still passed at 0.95% of the logic, since four clusters are
+within its 0.2% tolerance.

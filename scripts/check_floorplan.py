@@ -59,6 +59,8 @@ expected = {
     "max_layer": "met5",
     "facing_gap": 60.0,
     "flush": 6.9,
+    "spare_share": 1.0,
+    "spare_distance": 250.0,
 }
 for argument in sys.argv[2:]:
     name, value = argument.split("=", 1)
@@ -226,9 +228,10 @@ scan_out = len([b for b in block.getBTerms() if b.getName().startswith("scan_out
 report(planned == in_package == scan_in == scan_out == expected["chains"], "scan chains planned",
        f"flow {planned}, package {in_package}, ports {scan_in} in and {scan_out} out, expected {expected['chains']}")
 flops = [inst for inst in block.getInsts() if inst.getMaster().isSequential()]
-plain = [inst.getName() for inst in flops if re.search(r"__df|__edf", inst.getMaster().getName())]
+spare_flops = [inst for inst in flops if inst.getName().startswith("spare_")]
+plain = [inst.getName() for inst in flops if re.search(r"__df|__edf", inst.getMaster().getName()) and not inst.getName().startswith("spare_")]
 report(bool(flops) and not plain, "every flop replaced by a scan flop",
-       f"{len(flops)} sequential cells, {len(plain)} plain flops" + (f" such as {plain[0]}" if plain else ""))
+       f"{len(flops)} sequential cells, {len(spare_flops)} of them spares, {len(plain)} plain flops" + (f" such as {plain[0]}" if plain else ""))
 
 # Check the routing layers
 report(flow.get("MAX_ROUTING_LAYER") == expected["max_layer"], "top routing layer", f"MAX_ROUTING_LAYER = {flow.get('MAX_ROUTING_LAYER')}")
@@ -259,6 +262,77 @@ for net in ("VDD", "VSS"):
     report(bool(pins), f"{net} has block pins", f"{len(pins)}")
 taps = len([inst for inst in block.getInsts() if inst.getMaster().getType() == "CORE_WELLTAP"])
 report(taps > 0, "tap cells", f"{taps}")
+
+# Check the spare cells
+mix = {
+    "inv": ("sky130_fd_sc_hd__inv_1", 2),
+    "nand2": ("sky130_fd_sc_hd__nand2_1", 2),
+    "nor2": ("sky130_fd_sc_hd__nor2_1", 2),
+    "aoi21": ("sky130_fd_sc_hd__a21oi_1", 1),
+    "oai21": ("sky130_fd_sc_hd__o21ai_1", 1),
+    "xor2": ("sky130_fd_sc_hd__xor2_1", 1),
+    "mux2": ("sky130_fd_sc_hd__mux2_1", 1),
+    "flop": ("sky130_fd_sc_hd__dfrtp_1", 1),
+    "tie": ("sky130_fd_sc_hd__conb_1", 1),
+}
+clusters = {}
+logic = []
+for inst in block.getInsts():
+    master = inst.getMaster()
+    match = re.match(r"spare_(\d+)_([a-z0-9]+)_\d+$", inst.getName())
+    if match:
+        clusters.setdefault(int(match.group(1)), []).append((match.group(2), inst))
+    elif master.getType() == "CORE" and not re.search(r"__(tap|fill|decap|conb|diode)", master.getName()):
+        bbox = inst.getBBox()
+        logic.append(((bbox.xMin() + bbox.xMax()) / 2 / dbu, (bbox.yMin() + bbox.yMax()) / 2 / dbu))
+spare_count = sum(len(members) for members in clusters.values())
+share = 100.0 * spare_count / max(len(logic), 1)
+report(abs(share - expected["spare_share"]) <= 0.2, "spare cell count",
+       f"{spare_count} in {len(clusters)} clusters, {share:.2f}% of {len(logic)} logic cells, expected {expected['spare_share']}% within 0.2")
+
+wrong_mix = []
+untied = []
+for cluster, members in sorted(clusters.items()):
+    found = {}
+    for kind, inst in members:
+        found.setdefault(kind, []).append(inst.getMaster().getName())
+    wrong = [f"{len(found.get(kind, []))} {kind}" for kind, (master, count) in mix.items() if found.get(kind, []) != [master] * count]
+    wrong += [f"{len(found[kind])} {kind}" for kind in set(found) - set(mix)]
+    if wrong:
+        wrong_mix.append(f"cluster {cluster} with {' '.join(wrong)}")
+        continue
+    tie = next(inst for kind, inst in members if kind == "tie")
+    low = tie.findITerm("LO").getNet()
+    for kind, inst in members:
+        for iterm in inst.getITerms():
+            if iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if iterm.isInputSignal() and (low is None or net is None or net.getName() != low.getName()):
+                untied.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+            elif iterm.isOutputSignal() and inst != tie and net is not None:
+                untied.append(f"{inst.getName()}/{iterm.getMTerm().getName()} drives {net.getName()}")
+report(bool(clusters) and not wrong_mix, "spare mix in every cluster",
+       (", ".join(wrong_mix[:8]) or " ".join(f"{count} {kind}" for kind, (master, count) in mix.items())) if clusters else "no clusters")
+report(bool(clusters) and not untied, "spare inputs on the cluster tie, outputs open",
+       (", ".join(untied[:5]) or "yes") if clusters else "no clusters")
+loose = [inst.getName() for members in clusters.values() for kind, inst in members if (kind == "flop") == inst.isDoNotTouch()]
+report(bool(clusters) and not loose, "dont_touch on every spare but the flops",
+       (", ".join(loose[:5]) or "yes") if clusters else "no clusters")
+
+# Measure the Manhattan distance from every logic cell to its nearest cluster
+centres = []
+for members in clusters.values():
+    boxes_of = [inst.getBBox() for kind, inst in members]
+    centres.append(((min(b.xMin() for b in boxes_of) + max(b.xMax() for b in boxes_of)) / 2 / dbu,
+                    (min(b.yMin() for b in boxes_of) + max(b.yMax() for b in boxes_of)) / 2 / dbu))
+farthest, where = 0.0, None
+for x, y in set((round(x), round(y)) for x, y in logic) if centres else []:
+    nearest = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+    if nearest > farthest:
+        farthest, where = nearest, (x, y)
+report(bool(centres) and farthest <= expected["spare_distance"], "farthest logic cell from a spare cluster",
+       f"{farthest:.0f} um at ({where[0]}, {where[1]}) um, at most {expected['spare_distance']:.0f}" if where else "no clusters")
 
 print(f"check_floorplan: {passes} passed, {len(failures)} failed", flush=True)
 sys.exit(1 if failures else 0)

@@ -446,3 +446,6 @@ puts "scan: [llength $flops] flops on $chain_count chains, $lockup_total lockup 
 detailed_placement
 global_connect
 puts "scan: stitched in [expr { [clock seconds] - $scan_started }] s"
+
+# Add the spare cells
+source $::env(FLOW_SCRIPTS_DIR)/spare_cells.tcl
