@@ -78,8 +78,20 @@ foreach tap [[ord::get_db_block] getInsts] {
     lappend cells $cell
     set deficit [expr {$deficit - $delay}]
   }
+  # Put a register tap's delay cells at the start of its chain, beside the drive buffer, so that
+  # every long hop of the chain ends in a clkbuf_16. An SRAM or test chain has a landing buffer,
+  # and its delay cells go on the short net between that buffer and the tap.
+  set target [get_pins [$tap getName]/A]
+  set location {}
+  set drive [[ord::get_db_block] findInst [$tap getName]_drive]
+  if {[string match clk_core_tap_* [$tap getName]] && $drive ne "NULL"} {
+    set target [get_pins [$drive getName]/A]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    lassign [$drive getLocation] x y
+    set location [list -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+  }
   foreach cell $cells {
-    insert_buffer -buffer_cell $cell -load_pins [get_pins [$tap getName]/A] -buffer_name clk_core_tap_delay_$tap_cells
+    insert_buffer -buffer_cell $cell -load_pins $target -buffer_name clk_core_tap_delay_$tap_cells {*}$location
     incr tap_cells
   }
   puts [format "clock_balance: %s, %d sinks, mean late arrival %.3f ns, %d delay cells" [$tap getName] $count [expr {$sum / $count}] [llength $cells]]

@@ -173,15 +173,18 @@ foreach root_name {clk_core_root clk_core_root_1 clk_core_root_2} {
 }
 
 # Run a chain of clkbuf_16 from the root toward a target, north first and then east or west,
-# with a repeater at most every PINITE_TRUNK_SPAN um. With a tap, the chain ends in a buffer
-# at the target; without one, the last repeater drives the target pin itself.
-proc add_chain {name tx ty with_tap {source ""}} {
+# with a repeater at most every hop_span um. With a tap, the chain ends in a buffer at the
+# target; without one, the last repeater drives the target pin itself. With a landing buffer,
+# the last hop ends in a clkbuf_16 ahead of the tap, so that the delay cells that balancing puts
+# ahead of the tap sit on a short net.
+proc add_chain {name tx ty with_tap {source ""} {hop_span ""} {landing 0}} {
   if {$source eq ""} {
     set source [lindex $::root_nets [expr {$::chain_count % [llength $::root_nets]}]]
     incr ::chain_count
   }
+  if {$hop_span eq ""} { set hop_span $::span }
   set distance [expr {abs($tx - $::port_x) + abs($ty - $::port_y)}]
-  set stages [expr {max(1, int(ceil(double($distance) / $::span)))}]
+  set stages [expr {max(1, int(ceil(double($distance) / $hop_span)))}]
   set net [add_buffer ${name}_drive $::port_x $::port_y $source]
   for {set stage 1} {$stage < $stages} {incr stage} {
     set along [expr {double($distance) * $stage / $stages}]
@@ -194,6 +197,10 @@ proc add_chain {name tx ty with_tap {source ""}} {
       set x [expr {$::port_x + ($tx > $::port_x ? 1 : -1) * ($along - $rise)}]
     }
     set net [add_buffer ${name}_repeat_$stage $x $y $net]
+  }
+  if {$landing} {
+    set net [add_buffer ${name}_land $tx $ty $net]
+    incr stages
   }
   if {$with_tap} {
     set net [add_buffer $name $tx $ty $net]
@@ -230,10 +237,15 @@ for {set k 0} {$k < [llength $centers]} {incr k} {
     $k [expr {$tx / double($dbu)}] [expr {$ty / double($dbu)}] [llength $indices] $stages]
 }
 
-# Give each SRAM clock pin and clock mux test input a chain of its own, ending in a buffer
-# beside the pin. The two clock pins of an SRAM lie on opposite sides of the macro. The chains
-# hang on a side root on the port, which keeps their 25 drivers off the trunk roots. They arrive
-# early, and clock_balance.tcl delays them to the registers' arrival.
+# Give each SRAM clock pin and clock mux test input a chain of its own, ending in a landing
+# buffer and a tap beside the pin. The two clock pins of an SRAM lie on opposite sides of the
+# macro. The chains hang on a side root on the port, which keeps their 25 drivers off the trunk
+# roots. They arrive early, and clock_balance.tcl delays them to the registers' arrival.
+#
+# Their hops are kept to PINITE_SIDE_SPAN. A 1,600 um hop into a delay cell, whose gate area is a
+# quarter of a clkbuf_16's, took 22 antenna diodes and was rerouted on met1 (1.27 ns of slew); a
+# hop that ends in a clkbuf_16 needs few diodes or none.
+set side_span [expr {int($::env(PINITE_SIDE_SPAN) * $dbu)}]
 set side_root [add_buffer clk_core_side_root $port_x $port_y $port_net]
 set sram_count 0
 set test_count 0
@@ -243,10 +255,10 @@ foreach parked $::pinite_parked_pins {
   set iterm [$inst findITerm $pin_name]
   lassign [$iterm getAvgXY] found x y
   if {[[$inst getMaster] isBlock]} {
-    lassign [add_chain clk_core_sram_$sram_count $x $y 1 $side_root] net stages
+    lassign [add_chain clk_core_sram_$sram_count $x $y 1 $side_root $side_span 1] net stages
     incr sram_count
   } else {
-    lassign [add_chain clk_core_test_$test_count $x $y 1 $side_root] net stages
+    lassign [add_chain clk_core_test_$test_count $x $y 1 $side_root $side_span 1] net stages
     incr test_count
   }
   $iterm connect $net
