@@ -87,6 +87,7 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
 export PINITE_TAP_SINKS = 300
 export PINITE_TRUNK_SPAN = 1600
+export PINITE_SIDE_SPAN = 1200
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 12 -sink_clustering_max_diameter 50
 export PINITE_LEAF_SLEW = 0.12
 export PINITE_CLOCK_WINDOW = 0.28
@@ -105,6 +106,11 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.05
 export SETUP_SLACK_MARGIN = 0.0
 
-# Routing
+# Routing. Antennas are repaired by the project's hooks: diodes only at global routing, since the
+# detailed router left out 15 of 23 jumpers on unchanged guides, and rounds after detailed routing
+# that reuse its pin access.
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_global_route.tcl
+export SKIP_ANTENNA_REPAIR = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/post_detail_route.tcl
