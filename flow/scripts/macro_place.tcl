@@ -71,3 +71,16 @@ foreach upper {0 2} {
   ::plan::soft_blockage [expr {$west - $mouth}] $channel_ly $west $channel_uy
   ::plan::soft_blockage $east $channel_ly [expr {$east + $mouth}] $channel_uy
 }
+
+# Keep standard cells out of the strip north of the soft-symbol macro and the channel on its west
+# side, where its write pins are. Placed freely, the soft mapper's squaring registers sat in that
+# strip, so its squaring stage ran round the macro's west side (routes 1.9 to 2.5 times their
+# Manhattan length) and left functional setup with 10 ps once routed. An inclusive region south of
+# the macro would serve too, but global placement counts every fixed cell of the core into a
+# region's area and diverged (GPL-0305). Now only the registered write crosses to the macro's pins.
+set soft_box [[$block findInst u_soft_memory/u_macro] getBBox]
+set soft_lx [::plan::microns [$soft_box xMin]]
+set soft_ly [::plan::microns [$soft_box yMin]]
+set soft_uy [::plan::microns [$soft_box yMax]]
+::plan::soft_blockage [expr {$soft_lx - 80.0}] $soft_uy $core_ux $core_uy
+::plan::soft_blockage [expr {$soft_lx - 80.0}] $soft_ly $soft_lx $soft_uy

@@ -137,6 +137,37 @@ report_wns
 # Keep the padded tree before repair, which can be stopped
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 
+# Buffer long SRAM inputs at the pin. An SRAM input has 0.06 um2 of gate, so even with diodes at
+# the rule's limit only about 700 um2 of metal side area may hang on it, some 270 um of met5, and
+# detailed routing could not repair such a net in five antenna rounds. A net whose driver is over
+# 200 um away gets a buf_6 beside the pin, whose gate is eight times larger.
+set sram_buffers 0
+set limit [expr {200 * [$block getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} { set driver $pin }
+    }
+    if {$driver eq "" || [string match *__conb_* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$driver getAvgXY] found driver_x driver_y
+    lassign [$iterm getAvgXY] found x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) <= $limit} continue
+    lassign [clear_of_macros $x $y] x y
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    if {[llength $pin] != 1} { error "post_cts: no single pin [$inst getName]/[[$iterm getMTerm] getName]" }
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_6 -load_pins $pin \
+      -buffer_name sram_input_buffer_$sram_buffers \
+      -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]]
+    incr sram_buffers
+  }
+}
+puts "post_cts: $sram_buffers SRAM inputs buffered at the pin"
+
 # Repair setup and hold, then legalize
 repair_timing_helper
 source $::env(FLOW_SCRIPTS_DIR)/conb_padding.tcl
