@@ -48,6 +48,7 @@ eco: views
 	  if [ $$round = 1 ]; then \
 	    $(ECO_ENV) PINITE_ECO_MODE=shift ECO_LABEL=before ECO_IN=$$input ECO_OUT= ECO_ROUTE=0 \
 	      $(ECO_OPENROAD) -log $(LOGS)/5_4_eco_shift_before.log flow/scripts/eco.tcl || exit 1; \
+	      for corner in slow fast; do cp $(ECO_WORK)/$$corner.spef $(ECO_WORK)/pre_eco_$$corner.spef || exit 1; done; \
 	  fi; \
 	  $(ECO_ENV) PINITE_ECO_MODE=func ECO_LABEL=before ECO_IN=$$input ECO_OUT=$$functional ECO_ROUTE=0 \
 	    $(ECO_OPENROAD) -log $(LOGS)/5_4_eco_func$$suffix.log flow/scripts/eco.tcl || exit 1; \
@@ -83,3 +84,9 @@ eco: views
 	  echo "eco: misses remain after round $$round, left to sign-off"; \
 	cp $$output $(RESULTS)/5_route.odb; \
 	echo "$$key $$(md5sum < $(RESULTS)/5_route.odb | cut -c1-32)" > $(ECO_STATE)
+
+# Clock trees of the routed database before the ECO, on its own extraction of each corner
+.PHONY: clock-report-pre-eco
+clock-report-pre-eco:
+	$(MAKE) --no-print-directory clock-report OWN_CHECKS_ODB=$(CURDIR)/$(RESULTS)/5_route_pre_eco.odb \
+	  OWN_CHECKS_SPEF=$(CURDIR)/$(ECO_WORK)/pre_eco_CORNER.spef OWN_CHECKS_OUT=$(CURDIR)/build/own-checks-pre-eco

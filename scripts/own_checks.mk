@@ -13,7 +13,8 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 
 # Latest database with a clock tree, and its parasitics once routed. With OWN_CHECKS_FINAL = 1
-# (make signoff) only the final routed database and its extracted parasitics are accepted.
+# (make signoff) only the final routed database and its extracted parasitics are accepted. The
+# word CORNER in OWN_CHECKS_SPEF stands for slow or fast, for a SPEF of each corner.
 OWN_CHECKS_FINAL ?= 0
 ifeq ($(OWN_CHECKS_FINAL),1)
 OWN_CHECKS_ODB ?= $(wildcard $(OWN_CHECKS_RESULTS)/6_final.odb)
@@ -54,7 +55,8 @@ clock-report gray-skew:
 	@failed=0; \
 	for corner in slow fast; do \
 	  log=$(OWN_CHECKS_OUT)/clock/$@_$$corner.log; \
-	  cd $(OWN_CHECKS_ROOT) && $(OWN_CHECKS_TIMING_ENV) PINITE_CORNER=$$corner \
+	  spef=$$(echo "$(OWN_CHECKS_SPEF)" | sed "s/CORNER/$$corner/"); \
+	  cd $(OWN_CHECKS_ROOT) && $(OWN_CHECKS_TIMING_ENV) PINITE_CORNER=$$corner PINITE_SPEF=$$spef \
 	    $(OPENROAD) -exit -no_init -threads $(OWN_CHECKS_THREADS) scripts/$(subst -,_,$@).tcl \
 	    > $$log 2>&1 || failed=1; \
 	  grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $$log; \
