@@ -412,8 +412,8 @@ performed, so read the register back if it matters.
 Test mode and scan
 ------------------
 
-Every flop is on one of 16 scan chains from ``scan_in[i]`` to
-``scan_out[i]``. In run ``r2`` fifteen chains hold 514 flops and one holds
+Every functional flop is on one of 16 scan chains from ``scan_in[i]`` to
+``scan_out[i]``, and the spare flops are on none. In run ``r2`` fifteen chains hold 514 flops and one holds
 513 (8,223 flops, ``make scan-shift``), with 12 lockup latches (``sky130_fd_sc_hd__dlxtn_1``) where a chain
 passes between clock trees. Every chain starts and ends on a ``clk_core``
 flop.
@@ -453,6 +453,31 @@ under the test clock and are timed in neither mode. Mask the flops that
 capture across a crossing (the first stages of the synchronizers), and apply
 capture pulses at 24 MHz or slower, because the lane domains are timed at
 41.658 ns.
+
+Spare cells
+-----------
+
+The block holds 115 clusters of spare cells for metal-only ECOs, 1,380 cells
+in all, about 1% of its logic cells. Each cluster sits in one row and
+contains two ``inv_1``, two ``nand2_1``, two ``nor2_1``, one ``a21oi_1``,
+one ``o21ai_1``, one ``xor2_1``, one ``mux2_1``, one ``dfrtp_1`` and one
+``conb_1``. The clusters stand on a 165 um staggered grid over the
+standard-cell area, with extra clusters over the register file, its error
+counters and the soft mapper, and every logic cell lies within 250 um of a
+cluster (the specification's floorplan section gives the derivation). A
+``nand2_1`` drives about 250 um of met3 within the 1.0 ns slew limit at
+``ss_100C_1v60``, so a spare can usually be wired to its neighbours without
+a repeater.
+
+The cells are named ``spare_<cluster>_<kind>_<n>``. The ``LO`` output of the
+cluster's ``conb_1`` drives every spare input of the cluster (net
+``spare_<cluster>_low``), and every spare output is open. The spare flop is
+therefore held cleared, and it is on no scan chain. Every spare except the
+flop is marked dont_touch, and OpenDB refuses to connect or disconnect the
+pins of a dont_touch instance, so clear the mark on each spare that a patch
+uses before you reconnect it. A flop that a patch uses needs a clock from
+the nearest ``clk_core`` leaf buffer and its own reset, and it is not
+scanned.
 
 Estimates
 ---------

@@ -847,6 +847,22 @@ input gets a chain of its own from a side root on the port. The tree builder
 then builds only the trees below the taps and gate copies, with leaf clusters
 of at most 12 sinks within 50 um.
 
+The side-root chains end in a ``clkbuf_16`` landing buffer and a tap beside
+the pin, and their delay cells sit on the short net between the two. A hop
+into a delay cell, whose gate area (0.213 um2) is a quarter of a
+``clkbuf_16``'s (0.852 um2), needs many antenna diodes. On the rebuild of
+release 1.0 one such 1,570 um hop took 22 diodes, its rerouted guide ran
+1,270 um on met1, and it reached 1.27 ns of slew. The side-root repeater
+span is 1,200 um. It is derived from the routed hops of that rebuild, where a
+``clkbuf_16`` driving a met3 and met4 hop gave 0.30 ns of slew at 1,000 um
+and 0.35 to 0.47 ns at 1,500 um at ``ss_100C_1v60``, and a 1,563 um hop with
+526 um on met2 gave 0.63 ns. Scaling the wire's share of that slew with the
+square of the length, a 1,200 um hop with a third of its length on met2 is
+estimated at 0.45 ns, under the 0.5 ns that the 1.0 ns limit leaves after
+the flow's 50% slew margin. The register taps keep the 1,600 um span, and their delay
+cells are placed at the start of the chain, beside its drive buffer, so that
+each of their hops also ends in a ``clkbuf_16``.
+
 After the builder, every register clock pin still over 0.12 ns of slew at
 ``ss_100C_1v60`` gets a ``clkbuf_16`` leaf of its own for at most 8 pins
 within 60 um, which holds every clock pin under the 150 ps clock-pin slew
@@ -1056,6 +1072,15 @@ Macros stand at least 60 um apart wherever their pins face each other, and
 soft placement blockages keep standard cells out of the mouths of the pin
 channels.
 
+The soft-symbol macro faces its read port south, toward the pass engine, so
+its write pins are on its north and west edges. Soft placement blockages keep
+standard cells out of the strip between the macro and the north core edge and
+out of an 80 um channel along its west side. Placed freely, the soft mapper's
+squaring registers sat in that strip, its squaring stage ran round the
+macro's west side with routes 1.9 to 2.5 times their Manhattan length, and
+functional setup was left with 10 ps once routed. With the blockages only the
+registered write crosses to the macro's pins.
+
 Pins
 ~~~~
 
@@ -1085,3 +1110,121 @@ Signals route on met1 to met5.
 
 Static IR drop must be at most 3% on each rail. The analysis counts each SRAM
 at 3 mW more than its Liberty power.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are placed for metal-only ECOs. ``flow/scripts/spare_cells.tcl``
+adds them at the end of the global placement hook, after the scan chains are
+stitched and before the clock tree, and detailed placement legalizes them with
+the rest. Each cluster sits in one row and contains this mix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - ``inv``
+     - ``sky130_fd_sc_hd__inv_1``
+     - 2
+   * - ``nand2``
+     - ``sky130_fd_sc_hd__nand2_1``
+     - 2
+   * - ``nor2``
+     - ``sky130_fd_sc_hd__nor2_1``
+     - 2
+   * - ``aoi21``
+     - ``sky130_fd_sc_hd__a21oi_1``
+     - 1
+   * - ``oai21``
+     - ``sky130_fd_sc_hd__o21ai_1``
+     - 1
+   * - ``xor2``
+     - ``sky130_fd_sc_hd__xor2_1``
+     - 1
+   * - ``mux2``
+     - ``sky130_fd_sc_hd__mux2_1``
+     - 1
+   * - ``flop``
+     - ``sky130_fd_sc_hd__dfrtp_1``
+     - 1
+   * - ``tie``
+     - ``sky130_fd_sc_hd__conb_1``
+     - 1
+
+A spare is named ``spare_<cluster>_<kind>_<n>``. The ``LO`` output of the
+cluster's tie cell drives every spare input in the cluster (net
+``spare_<cluster>_low``), and every spare output is left open. The flop
+therefore has its clock and data low and is held cleared by its low
+``RESET_B``. Every spare except the flop is marked dont_touch, because the
+resizer must not size or remove it. The flop stays free because the clock
+tree builder stops on a dont_touch register (ODB-0370). Note that odb refuses
+to connect, disconnect or destroy the pins of a dont_touch instance, so an ECO
+clears the flag on the spares that it uses first.
+
+A spare must reach its loads without a repeater. The reach is taken at the
+slow corner (ss, 1.60 V, 100 C) as the wire length at which a spare, with the
+0.5 ns input transition that the flow's 50% slew margin leaves on every net,
+drives a wire and three ``nand2_1`` inputs at its far end to the 1.0 ns
+maximum transition. The wire uses the platform's RC per micron (met2 0.893 ohm
+and 0.136 fF, met3 0.157 ohm and 0.215 fF), as a ladder of 20 segments in
+OpenSTA. Lengths are rounded down to 5 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spare
+     - Reach on met2
+     - Reach on met3
+   * - ``nand2_1``
+     - 405 um
+     - 255 um
+   * - ``inv_1``
+     - 545 um
+     - 345 um
+
+The weakest case, ``nand2_1`` on met3, sets the reach at 250 um. Every logic
+cell must lie within 250 um (Manhattan distance, cell centre to cluster centre)
+of a cluster.
+
+The clusters stand on a staggered grid of pitch ``P`` centred on the core, at
+the points ``(i P, j P)`` with ``i + j`` even. No point of that grid is more
+than ``P`` from a cluster, with half the clusters of a square grid of the same
+pitch. Inside the boxes of the register file with its error counters and of
+the soft mapper (5th to 95th percentile of their cells on each axis) the points
+with ``i + j`` odd are added as well, which doubles the density there. A grid
+point is dropped where its cluster would leave the core or touch a macro with
+its 10 um halo or a placement blockage. The grid therefore misses the lane
+strip and the pin channels of the buffer block, so clusters are then added, one
+at a time, at the nearest clear site to the logic cell farthest from any
+cluster, until every logic cell is within 215 um.
+
+At 1% of the logic, the spares come to about 117 clusters of 12 cells. The
+core without the macros, their halos and the blockages is about 4.5 mm2, and
+the grid takes one cluster per ``2 P^2`` of it. A pitch of 165 um therefore
+gives 90 grid clusters, with those of the dense boxes, and leaves about 25 for
+the gaps. The 215 um fill distance leaves 35 um of the reach for the
+detour of an ECO route. The figures below come from the global placement with
+scan chains of the clean rebuild of run r2, where the logic counts every
+standard cell except tap, tie and fill cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - logic cells
+     - 140,756
+   * - clusters (grid and gaps)
+     - 115 (90 and 25)
+   * - spare cells
+     - 1,380 (0.98% of the logic)
+   * - farthest logic cell from a cluster
+     - 204 um
+   * - displacement of the spares in detailed placement
+     - 1.2 um mean, 6.4 um largest
+
+``make check-floorplan`` holds the placed design to the spare count (1% of
+the logic cells within 0.2%), the mix and ties of every cluster, dont_touch on
+every spare except the flops, and the 250 um reach.
