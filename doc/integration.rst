@@ -457,8 +457,8 @@ capture pulses at 24 MHz or slower, because the lane domains are timed at
 Spare cells
 -----------
 
-The block holds 115 clusters of spare cells for metal-only ECOs, 1,380 cells
-in all, about 1% of its logic cells. Each cluster sits in one row and
+The block holds about 137 clusters of spare cells for metal-only ECOs, some
+1,600 cells, about 1% of its logic cells. Each cluster sits in one row and
 contains two ``inv_1``, two ``nand2_1``, two ``nor2_1``, one ``a21oi_1``,
 one ``o21ai_1``, one ``xor2_1``, one ``mux2_1``, one ``dfrtp_1`` and one
 ``conb_1``. The clusters stand on a 165 um staggered grid over the

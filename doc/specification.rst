@@ -1197,33 +1197,36 @@ with ``i + j`` odd are added as well, which doubles the density there. A grid
 point is dropped where its cluster would leave the core or touch a macro with
 its 10 um halo or a placement blockage. The grid therefore misses the lane
 strip and the pin channels of the buffer block, so clusters are then added, one
-at a time, at the nearest clear site to the logic cell farthest from any
-cluster, until every logic cell is within 215 um.
+at a time, at the nearest clear site to the point farthest from any cluster,
+until every logic cell and every point of a 20 um grid over the standard-cell
+area is within 215 um. The grid points stand in for the buffers that the
+resizer adds after this stage, in soft blockages and beside the macros as
+well. With the logic cells alone, a repair buffer in the gap between two ring
+macros was left 412 um from the nearest cluster on the placed database.
 
-At 1% of the logic, the spares come to about 117 clusters of 12 cells. The
+At 1% of the logic, the spares come to about 120 clusters of 12 cells. The
 core without the macros, their halos and the blockages is about 4.5 mm2, and
 the grid takes one cluster per ``2 P^2`` of it. A pitch of 165 um therefore
-gives 90 grid clusters, with those of the dense boxes, and leaves about 25 for
-the gaps. The 215 um fill distance leaves 35 um of the reach for the
-detour of an ECO route. The figures below come from the global placement with
-scan chains of the clean rebuild of run r2, where the logic counts every
-standard cell except tap, tie and fill cells.
+gives 86 grid clusters, with those of the dense boxes, and leaves the rest for
+the gaps. The 215 um fill distance leaves 35 um of the reach for the detour
+of an ECO route. The figures below come from the global placement with scan
+chains of run ``s1``, whose floorplan is the committed one, and its placed
+database, where the logic counts every standard cell except tap, tie, diode,
+fill and spare cells.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - Value
-   * - logic cells
-     - 140,756
+   * - logic cells on the placed database
+     - 144,322
    * - clusters (grid and gaps)
-     - 115 (90 and 25)
+     - 137 (86 and 51)
    * - spare cells
-     - 1,380 (0.98% of the logic)
-   * - farthest logic cell from a cluster
-     - 204 um
-   * - displacement of the spares in detailed placement
-     - 1.2 um mean, 6.4 um largest
+     - 1,644 (1.14% of the logic)
+   * - farthest logic cell from a cluster on the placed database
+     - 216 um
 
 ``make check-floorplan`` holds the placed design to the spare count (1% of
 the logic cells within 0.2%), the mix and ties of every cluster, dont_touch on

@@ -148,6 +148,34 @@ foreach inst [$spare_block getInsts] {
   set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
   dict set spare_points "[expr { $x / (5 * $spare_micron) }] [expr { $y / (5 * $spare_micron) }]" [list $x $y]
 }
+
+# Cover the whole standard-cell area too, on a 20 um grid. The resizer adds its buffers after this
+# stage wherever a net needs them, in the soft blockages and beside the macros as well: on the
+# logic cells alone, a repair buffer in the gap between two ring macros was left 412 um from the
+# nearest cluster.
+set step [expr { 20 * $spare_micron }]
+set macro_boxes {}
+foreach inst [$spare_block getInsts] {
+  if { [[$inst getMaster] isBlock] } {
+    set box [$inst getBBox]
+    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+for { set x [expr { [$spare_core xMin] + $step / 2 }] } { $x < [$spare_core xMax] } { incr x $step } {
+  for { set y [expr { [$spare_core yMin] + $step / 2 }] } { $y < [$spare_core yMax] } { incr y $step } {
+    set inside 0
+    foreach box $macro_boxes {
+      lassign $box x0 y0 x1 y1
+      if { $x > $x0 && $x < $x1 && $y > $y0 && $y < $y1 } {
+        set inside 1
+        break
+      }
+    }
+    if { !$inside } {
+      dict set spare_points "area [expr { $x / $step }] [expr { $y / $step }]" [list $x $y]
+    }
+  }
+}
 set half_width [expr { $::spare_width / 2 }]
 set half_height [expr { $::spare_row_height / 2 }]
 set points {}
@@ -161,9 +189,9 @@ foreach point [dict values $spare_points] {
   lappend points [list $x $y $nearest]
 }
 
-# Add a cluster at the farthest logic cell until every cell is within the fill distance. This
-# covers the lane strip and the pin channels of the buffer block, which the grid misses
-# between the macro halos, and takes the nearest clear site within 100 um of the cell.
+# Add a cluster at the farthest logic cell or grid point until every one is within the fill
+# distance. This covers the lane strip, the pin channels and the column gap of the buffer block,
+# which the grid misses between the macro halos, and takes the nearest clear site within 100 um.
 set fill_distance [expr { 215.0 * $spare_micron }]
 set offsets {}
 for { set dy -100 } { $dy <= 100 } { incr dy 5 } {
@@ -195,7 +223,7 @@ while { 1 } {
   }]
 }
 set farthest [lindex [lsort -real -index 2 $points] end]
-puts [format "spare: %d clusters added at the farthest cells, every logic cell within %.1f um of a cluster" \
+puts [format "spare: %d clusters added at the farthest points, every logic cell and point of the standard-cell area within %.1f um of a cluster" \
   [expr { [llength $spare_sites] - $grid_count }] [expr { [lindex $farthest 2] / double($spare_micron) }]]
 
 # Create each cluster in one row, its inputs tied low by its own tie cell. A low reset holds the
