@@ -413,7 +413,7 @@ Test mode and scan
 ------------------
 
 Every functional flop is on one of 16 scan chains from ``scan_in[i]`` to
-``scan_out[i]``, and the spare flops are on none. In run ``r2`` fifteen chains hold 514 flops and one holds
+``scan_out[i]``. The spare flops of the committed flow's builds are on none. In run ``r2`` fifteen chains hold 514 flops and one holds
 513 (8,223 flops, ``make scan-shift``), with 12 lockup latches (``sky130_fd_sc_hd__dlxtn_1``) where a chain
 passes between clock trees. Every chain starts and ends on a ``clk_core``
 flop.
@@ -457,14 +457,16 @@ capture pulses at 24 MHz or slower, because the lane domains are timed at
 Spare cells
 -----------
 
-The block holds about 137 clusters of spare cells for metal-only ECOs, some
-1,600 cells, about 1% of its logic cells. Each cluster sits in one row and
+Release 1.0 has no spare cells. The committed flow adds them for metal-only
+ECOs: the build of run ``r11`` holds 137 clusters, 1,644 cells, about 1% of
+its logic cells. Each cluster sits in one row and
 contains two ``inv_1``, two ``nand2_1``, two ``nor2_1``, one ``a21oi_1``,
 one ``o21ai_1``, one ``xor2_1``, one ``mux2_1``, one ``dfrtp_1`` and one
 ``conb_1``. The clusters stand on a 165 um staggered grid over the
 standard-cell area, with extra clusters over the register file, its error
 counters and the soft mapper, and every logic cell lies within 250 um of a
-cluster (the specification's floorplan section gives the derivation). A
+cluster (216 um at most in run ``r11``; the specification's floorplan section
+gives the derivation). A
 ``nand2_1`` drives about 250 um of met3 within the 1.0 ns slew limit at
 ``ss_100C_1v60``, so a spare can usually be wired to its neighbours without
 a repeater.

@@ -1209,10 +1209,9 @@ core without the macros, their halos and the blockages is about 4.5 mm2, and
 the grid takes one cluster per ``2 P^2`` of it. A pitch of 165 um therefore
 gives 86 grid clusters, with those of the dense boxes, and leaves the rest for
 the gaps. The 215 um fill distance leaves 35 um of the reach for the detour
-of an ECO route. The figures below come from the global placement with scan
-chains of run ``s1``, whose floorplan is the committed one, and its placed
-database, where the logic counts every standard cell except tap, tie, diode,
-fill and spare cells.
+of an ECO route. The figures below come from ``make check-floorplan`` on the
+placed database of run ``r11``, a clean build of the committed flow, where the
+logic counts every standard cell except tap, tie, diode, fill and spare cells.
 
 .. list-table::
    :header-rows: 1

@@ -19,11 +19,12 @@ ECO_FUNCTIONAL = $(CURDIR)/$(ECO_WORK)/5_4_eco_func
 ECO_OUTPUT = $(CURDIR)/$(ECO_WORK)/5_4_eco
 ECO_PREROUTE = $(CURDIR)/$(ECO_WORK)/5_4_eco_preroute.odb
 ECO_ROUNDS ?= 2
+ECO_CLOCK_WINDOW ?= 0.62
 ECO_STATE = $(RESULTS)/5_4_eco.state
 ECO_FILES = flow/eco.mk flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_free_pin.tcl \
   flow/scripts/pre_global_route.tcl flow/scripts/conb_padding.tcl flow/constraints/pinite_teq_func.sdc \
   flow/constraints/pinite_teq_shift.sdc
-ECO_ENV = ECO_WORK=$(CURDIR)/$(ECO_WORK) ECO_REPORTS=$(CURDIR)/$(ECO_REPORTS) ECO_PREROUTE=$(ECO_PREROUTE) \
+ECO_ENV = ECO_CLOCK_WINDOW=$(ECO_CLOCK_WINDOW) ECO_WORK=$(CURDIR)/$(ECO_WORK) ECO_REPORTS=$(CURDIR)/$(ECO_REPORTS) ECO_PREROUTE=$(ECO_PREROUTE) \
   PINITE_CONSTRAINTS=$(CURDIR)/flow/constraints MACRO_VIEWS=$(CURDIR)/build/flow/macros \
   FLOW_HOME=$(FLOW_HOME) FLOW_SCRIPTS_DIR=$(CURDIR)/flow/scripts PDK_ROOT=$(PDK_ROOT)
 ECO_OPENROAD = $(OPENROAD) -exit -no_init -threads $(NUM_CORES)

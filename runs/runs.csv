@@ -48,3 +48,5 @@ rebuild of r2 after the ECO,3252651 (clean clone),post-route ECO on the rebuild'
 rebuild of r2 ECO round 1 (fixed ECO),6dcd3c9 (clean clone of 3252651 through routing),post-route ECO round 1 on the rebuild's routed database; ECO after-report; 3 shift hold misses,0.014,,-0.129,,,7757115,
 rebuild A after the ECO,208d746 (clean clone of 3252651 through routing),ECO round 2 and finish (6_final.gds); whole sign-off with --record SIGNOFF PASS,0.010004,0,0.024896,0,0,7757115,132185
 rebuild B (make signoff),976e992 fast-forwarded to e6676ed (fresh clone),make signoff: PASS in 6 h 8 min; SIGNOFF PASS with record; own checks and handoff PASS,0.010004,0,0.024896,0,0,7757115,132185
+s1 (changes of this work on the rebuild's floorplan),f852ee5 (spares of f852ee5),post-route ECO and finish; sign-off SIGNOFF FAIL on record only (excepted endpoints); clock-report PASS (skew 0.526 ns),0.22576,0,0.023658,0,0,7757115,132185
+r11 (make signoff in a clean clone),80ebcf3 (fresh clone),make signoff: FAIL (record on old figures; clock-report skew 0.621 ns); signoff --record SIGNOFF PASS; handoff PASS; 3 h 25 min,0.312559,0,0.021176,0,0,7757115,132185

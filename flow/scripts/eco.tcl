@@ -227,6 +227,99 @@ proc trim_sram_clocks {} {
   progress "stepped $steps SRAM clock delay cells"
 }
 
+# Clock sinks below a cell, walking down through the clock buffers and delay cells
+proc clock_cell_sinks {cell} {
+  set sinks {}
+  set nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach load [get_pins -of_objects $net -filter "direction == input"] {
+      set ref [get_property [get_cells -of_objects $load] ref_name]
+      if {[string match *__diode* $ref]} continue
+      if {[regexp {__clk(buf|dlybuf)} $ref]} {
+        lappend nets [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"]]
+      } else {
+        lappend sinks $load
+      }
+    }
+  }
+  return $sinks
+}
+
+# Bring early clk_core register groups up to the late end less ECO_CLOCK_WINDOW (late arrivals at
+# the slow corner) by stepping the nearest delay cell above each group along the ladder. The
+# tree stage balances on placement estimates, and routing spread the registers of run r11 over
+# 0.71 ns of late arrival, 0.621 ns of skew in the clock report. A cell is stepped only while
+# every sink below it stays 0.05 ns short of the late end, so the late end never moves. A group
+# with no delay cell above it gets a clkbuf_2 ahead of its leaf buffer, which later rounds step.
+set ::eco_clock_delays 0
+proc trim_register_clocks {} {
+  set window $::env(ECO_CLOCK_WINDOW)
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match sky130_sram_* $ref] || [string match sky130_fd_sc_hd__dlxtn* $ref]} continue
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name $clocks] ne "clk_core"} continue
+    lappend pins $pin
+  }
+  set steps 0
+  for {set round 0} {$round < 4} {incr round} {
+    set arrivals [lsort -real -index 0 [lmap pin $pins {list [clock_arrival $pin] $pin}]]
+    set high [lindex $arrivals end 0]
+    set low [expr {$high - $window}]
+    if {$round == 0} {
+      puts [format "eco: clk_core registers arrive %.3f to %.3f ns late, held to %.3f ns and later" \
+        [lindex $arrivals 0 0] $high $low]
+    }
+    set stepped {}
+    foreach item $arrivals {
+      lassign $item arrival pin
+      if {$arrival >= $low} break
+      set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+      set leaf $cell
+      for {set level 0} {$level < 4} {incr level} {
+        set index [lsearch -exact $::sram_clock_ladder [get_property $cell ref_name]]
+        if {$index >= 0} break
+        set input [get_pins -quiet [get_full_name $cell]/A]
+        if {[llength $input] != 1} { set cell ""; break }
+        set cell [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+      }
+      if {$cell eq "" || $index < 0} {
+        # No delay cell above the group: put a clkbuf_2 ahead of its leaf buffer
+        set ref [get_property $leaf ref_name]
+        if {![regexp {__clkbuf_(8|16)$} $ref] || [get_full_name $leaf] in $stepped} continue
+        set latest 0.0
+        foreach sink [clock_cell_sinks $leaf] {
+          set latest [expr {max($latest, [clock_arrival $sink])}]
+        }
+        if {$latest + 0.15 > $high - 0.05} continue
+        insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins [get_pins [get_full_name $leaf]/A] \
+          -buffer_name eco_clock_delay_$::eco_clock_delays
+        incr ::eco_clock_delays
+        lappend stepped [get_full_name $leaf]
+        incr steps
+        continue
+      }
+      if {$index + 1 >= [llength $::sram_clock_ladder]} continue
+      if {[get_full_name $cell] in $stepped} continue
+      set latest 0.0
+      foreach sink [clock_cell_sinks $cell] {
+        set latest [expr {max($latest, [clock_arrival $sink])}]
+      }
+      if {$latest + 0.15 > $high - 0.05} continue
+      replace_cell $cell [lindex [get_lib_cells */[lindex $::sram_clock_ladder [expr {$index + 1}]]] 0]
+      lappend stepped [get_full_name $cell]
+      incr steps
+    }
+    if {[llength $stepped] == 0} break
+  }
+  set arrivals [lsort -real [lmap pin $pins {clock_arrival $pin}]]
+  progress [format "stepped or added $steps register clock delay cells ($::eco_clock_delays added), registers arrive %.3f to %.3f ns late" \
+    [lindex $arrivals 0] [lindex $arrivals end]]
+}
+
 proc split_clock_nets {} {
   set dbu [$::block getDbUnitsPerMicron]
   set split 0
@@ -296,6 +389,7 @@ if {$mode eq "func"} {
   progress "repaired slew and capacitance"
   split_clock_nets
   trim_sram_clocks
+  trim_register_clocks
   # A round after the first reads this stage's own routed output. In such a session the resizer
   # takes its global-routing paths, with no global routing loaded, and openroad crashed in
   # GlobalRouter::getPinGridPositions on a rebuffering move and in GlobalRouter::addDirtyNet on a

@@ -2,62 +2,59 @@
 
 Pinite-TEQ is the quad-diversity turbo demodulator of the troposcatter modem ASIC, built as one flat block on sky130hd at 75 MHz. It aligns four diversity lanes that arrive on their own recovered clocks, runs two or three soft-interference-cancellation passes over every 256-symbol block together with the turbo decoder, and sends extrinsic LLRs to the decoder on its east edge. At `TAPS` = 2 it synthesizes to 132,185 cells (release 1.0, sign-off size check) around ten SRAM macros.
 
-![Routed layout of the clean rebuild](runs/layout.png)
+![Routed layout of run r11](runs/layout.png)
 
-The picture shows the routing layers of the GDS that the committed flow builds from a clean checkout (the rebuild recorded in `runs/clean_signoff.rst`): the eight ring macros in two columns on the west, the soft-symbol macro north-east and the channel-state macro south-east, with the lane pins on the west edge, the decoder links on the east edge and the register port on the north edge.
+The picture shows the routing layers of the GDS of run `r11`, which `make signoff` built from a clean clone of `80ebcf3` (`runs/build_r11.rst`): the eight ring macros in two columns on the west, the soft-symbol macro north-east and the channel-state macro south-east, with the lane pins on the west edge, the decoder links on the east edge and the register port on the north edge.
 
 ## Sign-off
 
-The database that the committed flow builds in a clean clone signs off: the whole sign-off of that rebuild's final database gave SIGNOFF PASS in modes `func` and `shift` at `ss_100C_1v60`, `tt_025C_1v80` and `ff_n40C_1v95`, and every own check and `make handoff` pass on the same database (`runs/clean_signoff.rst`). `make signoff FLOW_VARIANT=r2 NUM_CORES=8` itself, run from a fresh clone, ended `make signoff: PASS` in 6 h 8 min (rebuild B in `runs/clean_signoff.rst`): SIGNOFF PASS with its `record` check within the bounds of `runs/signoff.csv`, every own check and `make handoff` passing, on a database whose ECO outputs are byte-identical to the recorded rebuild's. That clone was fast-forwarded during the run from `976e992` to `e6676ed`; the commits changed only `flow/scripts/eco.tcl` before its ECO started, then records, as `runs/clean_signoff.rst` lists.
+Release 1.0 (run `r2`) is the signed-off release, and the hand-off views that the chip team holds are its own (`runs/release_1_0.rst`). Its database is superseded as a build: the committed flow no longer rebuilds it, since its floorplan stage ran before pin swaps were barred, and it has no spare cells.
 
-The rebuild's stages up to detailed routing ran as `make signoff` in a clean clone of `3252651`, whose flow files up to routing are those of `208d746`; its post-route ECO, the finish stage, the sign-off with `--record` (`runs/signoff.csv`), the own checks and `make handoff` then ran in the same clone with the files of `208d746`. The ECO there needed three fixes, found on that routed database (`runs/eco_rebuild_r2.rst`): clock nets over the slew limit are split with a buffer, the SRAM clock pins are trimmed into the registers' arrival range, and setup and hold are repaired with margins, with a second round for what routing leaves.
+The committed flow now adds spare cells, ends the side-root clock chains in landing buffers, keeps the soft mapper south of the soft-symbol macro, buffers long SRAM inputs at the pin and repairs antennas with diodes before routing and with rounds that reuse the router's pin access. Its clean build, run `r11` (`make signoff FLOW_VARIANT=r11 NUM_CORES=8` in a fresh clone of `80ebcf3`, 3 h 25 min), is not signed off in full:
 
-## Release 1.0
+- `signoff` passed every check but `record`, whose figures were still the previous layout's (cell area, excepted endpoints and setup slack moved with the changes). `signoff run --record` on the same database then gave SIGNOFF PASS with 30 checks passed and wrote `runs/signoff.csv`.
+- The project's clock report failed: `clk_core` skew 0.621 ns at `ss_100C_1v60` against 0.6 ns (mean 3.431 ns). It stands in `signoff/pending`. Every other own check and `make handoff` passed.
 
-Release 1.0 stands as released: the whole sign-off of run `r2` after its post-route ECO gave SIGNOFF PASS with nothing pending, and the release run (`signoff run signoff/pinite_teq.toml --release`) passed on the same database (`runs/release_1_0.rst`, commit `a6b57a9`). Run `r2` was built stage by stage over two sessions, with detailed routing and the finish stage at 12 threads where `make flow` pins 8, and its floorplan stage ran before the flow barred pin swaps, so the committed flow does not rebuild that database exactly; the clean rebuild above is a different layout of the same netlist (the figures of both are in `runs/clean_signoff.rst`). The hand-off figures of `doc/integration.rst` are release 1.0's, with the rebuild's beside them.
+The post-route ECO now also trims early register groups into the late end of the tree less 0.62 ns of late arrival (`ECO_CLOCK_WINDOW`), by stepping the delay cells above them or adding a `clkbuf_2` ahead of their leaf buffer. On run r11's routed database it moved the registers' late arrivals from 3.444-4.154 ns to 3.535-4.154 ns (72 cells stepped or added) with setup unchanged; `runs/build_r11.rst` records what that trial measured and what it did not run. Release 1.1 has not been built: it needs a clean `make signoff` of a commit that includes the trim.
 
 ## Targets and results
 
-Timing figures are at `ss_100C_1v60` with 5% OCV unless the row says otherwise. Figures that rest on the SRAM macros use their typical-only Liberty view and are estimates. Sign-off figures are from the whole sign-off with `--record` of the clean rebuild on the files of `208d746` (`runs/signoff.csv`); the own checks and `make handoff` ran at `208d746` on the same database.
+Timing figures are at `ss_100C_1v60` with 5% OCV unless the row says otherwise. Figures that rest on the SRAM macros use their typical-only Liberty view and are estimates. Sign-off figures are from `signoff run --record` on the final database of run `r11` (built from `80ebcf3`, `runs/signoff.csv`); the own checks and `make handoff` ran inside that build's `make signoff`.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Cell count | corrected estimate 131,000 at `TAPS` = 2, ceiling 262,000 | 132,185 (127,892 logic); 153,714 placed cells | `208d746`, `signoff` size on the rebuild | met |
-| Setup and hold, both modes, slow and fast corners | closed after routing, extracted parasitics | func setup +0.010 ns at `ss_100C_1v60`, hold +0.025 ns at `ff_n40C_1v95`; shift setup +11.51 ns, hold +0.025 ns | `208d746`, `signoff` slack on the rebuild | closed, setup with 10 ps |
-| Throughput | one block per 790 core cycles at three iterations | every pass p to p+3 interval exactly 790 cycles while backlogged | `208d746`, `signoff` bench | closed |
-| Elastic buffers | no overflow or underflow at +200 and -200 ppm with 32 symbols of skew | no overflow, high-water fill 1 of 8 on every lane, `RING_MIN_SPARE` 302, block period 800 cycles | `208d746`, `make elastic-figures` | closed |
-| `clk_core` tree | insertion 3.2 to 3.5 ns, skew at most 0.6 ns | mean 3.397 ns, skew 0.434 ns at `ss_100C_1v60`; 1.343 ns and 0.262 ns at `ff_n40C_1v95` | `208d746`, `make clock-report` on the rebuild | met |
-| Clock-pin slew | 150 ps (sign-off, `tt_025C_1v80`) | 89 ps, no pin over | `208d746`, `signoff` clocks on the rebuild | met |
-| Lane clock trees | insertion at most 3.0 ns, skew at most 0.5 ns | insertion at most 1.999 ns, skew at most 0.035 ns | `208d746`, `make clock-report` on the rebuild | met |
-| Gray-bus skew | at most 3.0 ns bit to bit, slow and fast corners | worst 1.876 ns at `ss_100C_1v60`, 0.607 ns at `ff_n40C_1v95` | `208d746`, `make gray-skew` on the rebuild | met |
-| Outline | 1.6:1, from 46% utilization; die at most 7,879,000 um2 from RTL freeze | die 3,541.08 x 2,224.96 um (7,878,761 um2), 46.02% at the floorplan | `88f6c25`, `make check-floorplan` (92 of 92) | met |
-| Routing, DRC, LVS | met1 to met5, grid on met4 and met5 | 0 router markers, 0 antenna violations; DRC, LVS, routing and antenna checks pass | `208d746`, `signoff` on the rebuild | met |
-| Equivalence with the RTL | the layout netlist matches the RTL register by register | `rtl` passes (7 of 7 items), `equiv` passes | `208d746`, `signoff` on the rebuild | met |
-| Electrical | slew 1.0 ns, capacitance and fanout limits | 0 pins over at any corner; worst slew 0.687 ns (an SRAM address pin) | `208d746`, `signoff` electrical on the rebuild | met |
-| Static IR drop | at most 3% per rail, each SRAM at 3 mW above its Liberty power, fed at the met5 strap ends | VDD 0.482% (8.68 mV), VSS 0.476% (estimate) | `208d746`, `signoff` ir on the rebuild | met |
-| Power | reported | 191.8 mW on the workload at `tt_025C_1v80` (clock 47.9 mW, SRAMs 70.4 mW) | `208d746`, `signoff` power on the rebuild | reported |
-| Four-state reset | no control output unknown after reset | 5,000 core cycles without an unknown control output | `208d746`, `make reset-xcheck` | met |
-| Scan | 16 chains, lockups between clock trees, 0011 shifts through every chain | 8,223 flops on 16 chains; the 0011 pattern shifts through every chain of `6_final.v`, every length as the flow's `scan_chains.txt` | `208d746`, `make scan-shift` on the rebuild | met |
-| Hand-off views | every view built and read back | `make handoff` builds every view of the rebuild and reads each one back (PASS) | `208d746`, `make handoff` on the rebuild | met |
+| Cell count | corrected estimate 131,000 at `TAPS` = 2, ceiling 262,000 | 132,185 (127,892 logic) | `80ebcf3`, `signoff` size on r11 | met |
+| Setup and hold, both modes, slow and fast corners | closed after routing, extracted parasitics | func setup +0.313 ns at `ss_100C_1v60`, hold +0.021 ns at `ff_n40C_1v95`; routed setup before the ECO +0.315 ns | `80ebcf3`, `signoff` slack on r11; ECO log | closed |
+| Throughput | one block per 790 core cycles at three iterations | every pass p to p+3 interval exactly 790 cycles while backlogged | `80ebcf3`, `signoff` bench | closed |
+| Elastic buffers | no overflow or underflow at +200 and -200 ppm with 32 symbols of skew | no overflow, high-water fill 1 of 8 on every lane, `RING_MIN_SPARE` 302, block period 800 cycles | `80ebcf3`, `make elastic-figures` in r11 | closed |
+| `clk_core` tree | insertion 3.2 to 3.5 ns, skew at most 0.6 ns | mean 3.431 ns, skew 0.621 ns at `ss_100C_1v60`; 1.355 ns and 0.297 ns at `ff_n40C_1v95` | `80ebcf3`, `make clock-report` on r11 | open (pending) |
+| Lane clock trees | insertion at most 3.0 ns, skew at most 0.5 ns | insertion at most 1.965 ns, skew at most 0.044 ns | `80ebcf3`, `make clock-report` on r11 | met |
+| Gray-bus skew | at most 3.0 ns bit to bit, slow and fast corners | worst 1.858 ns at `ss_100C_1v60` | `80ebcf3`, `make gray-skew` on r11 | met |
+| Outline | 1.6:1, from 46% utilization; die at most 7,879,000 um2 from RTL freeze | die 3,541.08 x 2,224.96 um (7,878,761 um2), 46.05% at the floorplan | `80ebcf3`, `make check-floorplan` on r11's placed database (97 of 97) | met |
+| Spare cells | about 1% of the logic, the specification's mix, every logic cell within 250 um of a cluster | 137 clusters, 1,644 cells (1.14% of 144,322); farthest logic cell 216 um; all 1,644 in the final database | `80ebcf3`, `make check-floorplan` on r11 | met |
+| Routing, DRC, LVS | met1 to met5, grid on met4 and met5 | DRC, LVS, routing and antenna checks pass | `80ebcf3`, `signoff` on r11 | met |
+| Equivalence with the RTL | the layout netlist matches the RTL register by register | `rtl` passes (7 of 7 items), `equiv` passes | `80ebcf3`, `signoff` on r11 | met |
+| Electrical | slew 1.0 ns, capacitance and fanout limits | `electrical` passes (19 of 19 items) | `80ebcf3`, `signoff` on r11 | met |
+| Static IR drop | at most 3% per rail, each SRAM at 3 mW above its Liberty power, fed at the met5 strap ends | `ir` passes (2 of 2 items; estimate) | `80ebcf3`, `signoff` ir on r11 | met |
+| Power | reported | 193.2 mW on the workload at `tt_025C_1v80` | `80ebcf3`, `signoff` power on r11 | reported |
+| Four-state reset | no control output unknown after reset | 5,000 core and 3,333 register cycles without an unknown control output | `80ebcf3`, `make reset-xcheck` in r11 | met |
+| Scan | 16 chains, lockups between clock trees, 0011 shifts through every chain | the 0011 pattern shifts through all 16 chains of `6_final.v`, every length as the flow's `scan_chains.txt` | `80ebcf3`, `make scan-shift` in r11 | met |
+| Hand-off views | every view built and read back | `make handoff` builds every view of r11 and reads each one back (PASS) | `80ebcf3`, `make handoff` in r11 | met |
 
 ## Status
 
-Closed, with nothing in `signoff/pending`. What is thin or left out:
+Not signed off at the committed flow: the `clk_core` skew of run r11 (0.621 ns against 0.6 ns) stands in `signoff/pending`. Release 1.0 stays the signed-off release. What is thin or left out:
 
-- Functional setup is met with 10 ps at `ss_100C_1v60` (`u_soft_mapper` `square[0]`). The ECO repairs setup to +0.25 ns on estimates, and routing and extraction took 0.22 ns of it back; a later ECO round repairs hold only, because openroad crashed in the global router on every setup move tried on the ECO's own routed output (`runs/eco_rebuild_r2.rst`).
-- The side-root clock chains to the SRAMs and clock mux test inputs repeat every 1,600 um (`PINITE_TRUNK_SPAN`), and the routed hops arrive later than the tree stage's estimates. The ECO corrects that after routing (one net split, five delay cells stepped in the rebuild); a shorter span in the tree stage would remove the cause, and was not tried.
-- Hold is closed with 25 ps at `ff_n40C_1v95`.
+- The `clk_core` skew. In run r11 the latest registers sit four tree-builder levels below tap 9, behind a level with 0.526 ns of slew, and the earliest are branch 2 and 3 registers that balancing left at the early end. The clock tree stage balances on placement estimates; the routed database before the ECO read 0.676 ns with the kit's maximum-RC extraction (mean 3.541 ns), so the target of closing the tree at its own stage is not met. The ECO's register trim is the guard for it and has not yet been through a full build.
+- Several clock trunk nets at the south pin are routed partly on met1 and met2 (up to 497 um), although global routing is given met3 to met5 for clock nets; the cause was not found (`runs/run_s1.rst`).
+- Before the ECO, 71 to 86 pins are over the slew limit on the `test_mode` net to the clock gate copies and its diodes, which the flow's repair leaves alone under case analysis; the ECO repairs them, as in run r2.
+- Hold is closed with 21 ps at `ff_n40C_1v95`.
 - Timing through the SRAMs rests on their typical-only view with a 10% derate, so those figures are estimates.
 - Four mutants survive, within the `mutants` check's bar: the channel-state macro's inverted clock stands on a proof, two register-port mutants on bench assertions of the host's handshake, and branch 2's clock gate with its test input stuck at 1 on reasoning alone, since no port shows it and sign-off's `design` check bars a bench that reaches inside the design (`doc/verification.rst`).
 
-How the last misses were closed:
+Earlier closures are recorded in `runs/`: the clean rebuild of run r2 at `208d746` signed off with func setup +0.010 ns after its ECO split two clock nets and trimmed SRAM clock pins (`runs/clean_signoff.rst`, `runs/eco_rebuild_r2.rst`); the `test_mode` slew of run r2 (`runs/eco_r2.rst`); the first clock window (`runs/cts_gate_copies.rst`); and the `rtl` mismatch of run r1 (`runs/rtl_probes.rst`).
 
-- Rebuild from a clean checkout: its first ECO left func setup at -0.182 ns, 31 slew pins on two side-root `clk_core` nets with antenna diodes, and a `clk_core` skew of 0.692 ns from two SRAM clock pins; the fixes above closed all three (`runs/eco_rebuild_r2.rst`).
-- `electrical` on run `r2`: case analysis holds `test_mode` constant, and `repair_design` leaves a constant net alone, so the `test_mode` net to the sixteen clock gate copies kept 1.66 ns of slew through global routing. The post-route ECO lifts the case analysis for its slew repair (`runs/eco_r2.rst`).
-- `clock-report`: the window was met after gate copies, three trunk roots and a tighter balancing window, the fourth tree (`runs/cts_gate_copies.rst`).
-- `rtl`: the mismatch of run `r1` came with the timing repair after the clock tree (pin swaps, a cloned gate, removed buffers; `runs/rtl_probes.rst`). With repair by sizing and buffering only, `rtl` passes.
-
-RTL freeze was declared at `cb636c1`. The RTL changed after it for three reasons that the reports gave: the block assembler counts the losses that were silent (`78e3dee`, the bench's assembler run), and registers were added on the ring-writer reports (`72c1b63`) and ahead of the ring read address (`3e3e77a`) for the two worst setup paths of run grid1. The die outline stays at the figure of RTL freeze.
+RTL freeze was declared at `cb636c1`. The RTL changed after it for three reasons that the reports gave: the block assembler counts the losses that were silent (`78e3dee`, the bench's assembler run), and registers were added on the ring-writer reports (`72c1b63`) and ahead of the ring read address (`3e3e77a`) for the two worst setup paths of run grid1. The die outline stays at the figure of RTL freeze. The work since has changed no RTL.
 
 ## Hand-off views
 
@@ -87,8 +84,8 @@ CI runs `make ci`, which `.ci/run` calls. It runs the lock, design, bench, cover
 make ci
 ```
 
-`make signoff` builds every stage from synthesis to GDS (`make flow`, the ECO included), then runs the sign-off, the own checks on the final database and `make handoff`, and fails at the end if any failed. The shift hold stages and the ECO are keyed on the content of their inputs, so a resumed `make signoff` redoes no finished stage. At 8 threads the whole of it took 6 h 8 min in rebuild B: placement 36 min, global routing 46 min, detailed routing with five antenna rounds 117 min and the ECO's two rounds 77 min (both with other runs beside them), the sign-off 42 min, the own checks and hand-off views 27 min. It runs outside CI. The rebuild was made with `FLOW_VARIANT=r2`:
+`make signoff` builds every stage from synthesis to GDS (`make flow`, the ECO included), then runs the sign-off, the own checks on the final database and `make handoff`, and fails at the end if any failed. The shift hold stages and the ECO are keyed on the content of their inputs, so a resumed `make signoff` redoes no finished stage. At 8 threads the whole of it took 3 h 25 min in run r11, with another build beside it for most of that time: synthesis 3 min, placement 23 min, clock tree 6 min, global routing 36 min, detailed routing with two antenna rounds 38 min, the ECO's one round 24 min, the finish 5 min, the sign-off 44 min and the own checks and hand-off views 25 min (`runs/build_r11.rst`). It runs outside CI:
 
 ```
-make signoff FLOW_VARIANT=r2
+make signoff FLOW_VARIANT=r11
 ```
