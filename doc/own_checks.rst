@@ -50,10 +50,13 @@ target of its own. The outputs go to ``build/own-checks``.
 The clock and Gray-bus targets take the latest of ``6_final.odb``,
 ``5_route.odb`` and ``4_cts.odb`` in the flow results, and the SPEF beside
 ``6_final.odb`` if there is one. You can name another database with
-``OWN_CHECKS_ODB=...`` and another SPEF with ``OWN_CHECKS_SPEF=...``. Each
-corner is read in an OpenROAD session of its own, with the kit's Liberty of
-that corner and the typical SRAM view, so every figure that rests on a macro
-is an estimate.
+``OWN_CHECKS_ODB=...`` and another SPEF with ``OWN_CHECKS_SPEF=...``; the
+word ``CORNER`` in that path stands for ``slow`` or ``fast``, for a SPEF of
+each corner. ``make clock-report-pre-eco`` reports the routed database before
+the post-route ECO, ``5_route_pre_eco.odb``, on the ECO's own extraction of
+each corner with the kit's maximum and minimum RC rules. Each corner is read
+in an OpenROAD session of its own, with the kit's Liberty of that corner and
+the typical SRAM view, so every figure that rests on a macro is an estimate.
 
 Four-state reset simulation
 ---------------------------
