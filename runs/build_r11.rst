@@ -187,3 +187,19 @@ comes within 0.05 ns of the late end. In a repair session on run r11's routed
 database it stepped or added 72 cells (21 added) and moved the registers' late
 arrivals from 3.444-4.154 ns to 3.535-4.154 ns, with setup +0.315 ns and
 hold +0.013 ns at ``ff_n40C_1v95`` before the hold repair.
+
+The ECO of this commit then ran as ``make eco`` and ``make gds`` on a copy of
+run r11's databases in the project folder (variant ``r11e``, 7 threads): one
+round, 110 nets changed, both modes clean after routing (func setup
++0.315 ns, hold +0.024 ns at ``ff_n40C_1v95``; shift setup +11.271 ns).
+``make clock-report`` on its final database with ``6_final.spef`` passed at
+both corners: ``clk_core`` mean 3.440 ns and skew 0.571 ns at
+``ss_100C_1v60`` (3.237 to 3.808 ns), 1.358 ns and 0.288 ns at
+``ff_n40C_1v95``.
+
+Not run
+-------
+
+The sign-off, the other own checks and ``make handoff`` were not run on
+variant ``r11e``, and no clean ``make signoff`` of a commit with the register
+trim has been made. Release 1.1 therefore waits for that build.

@@ -15,7 +15,7 @@ The committed flow now adds spare cells, ends the side-root clock chains in land
 - `signoff` passed every check but `record`, whose figures were still the previous layout's (cell area, excepted endpoints and setup slack moved with the changes). `signoff run --record` on the same database then gave SIGNOFF PASS with 30 checks passed and wrote `runs/signoff.csv`.
 - The project's clock report failed: `clk_core` skew 0.621 ns at `ss_100C_1v60` against 0.6 ns (mean 3.431 ns). It stands in `signoff/pending`. Every other own check and `make handoff` passed.
 
-The post-route ECO now also trims early register groups into the late end of the tree less 0.62 ns of late arrival (`ECO_CLOCK_WINDOW`), by stepping the delay cells above them or adding a `clkbuf_2` ahead of their leaf buffer. On run r11's routed database it moved the registers' late arrivals from 3.444-4.154 ns to 3.535-4.154 ns (72 cells stepped or added) with setup unchanged; `runs/build_r11.rst` records what that trial measured and what it did not run. Release 1.1 has not been built: it needs a clean `make signoff` of a commit that includes the trim.
+The post-route ECO now also trims early register groups into the late end of the tree less 0.62 ns of late arrival (`ECO_CLOCK_WINDOW`), by stepping the delay cells above them or adding a `clkbuf_2` ahead of their leaf buffer. Run as `make eco` and `make gds` on a copy of run r11's routed database, it stepped or added 72 cells, both modes were clean after routing (setup +0.315 ns, hold +0.024 ns), and `make clock-report` then passed: `clk_core` mean 3.440 ns and skew 0.571 ns at `ss_100C_1v60`. The sign-off and the other own checks were not run on that database (`runs/build_r11.rst`). Release 1.1 has not been built: it needs a clean `make signoff` of a commit that includes the trim.
 
 ## Targets and results
 
