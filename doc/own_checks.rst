@@ -48,8 +48,17 @@ target of its own. The outputs go to ``build/own-checks``.
      - all 16 chains shift, none of length 0
 
 The clock and Gray-bus targets take the latest of ``6_final.odb``,
-``5_route.odb`` and ``4_cts.odb`` in the flow results, and the SPEF beside
-``6_final.odb`` if there is one. You can name another database with
+``5_route.odb`` and ``4_cts.odb`` in the flow results. A final database is
+extracted first for each corner by ``scripts/extract_corners.tcl`` with the
+kit's OpenRCX rules, maximum RC for the slow corner and minimum RC for the fast
+one, as sign-off and the hand-off views pair them, into
+``build/own-checks/parasitics/`` (``make own-checks-parasitics``, run again
+only when the database differs from the one extracted last). Up to commit
+``4b7cc0a`` these targets read the flow's ``6_final.spef``, which the platform's
+``rcx_patterns.rules`` give; on the database of run ``r11e`` that read
+``clk_core`` at ``ss_100C_1v60`` as mean 3.440 ns and skew 0.571 ns (pass),
+where the maximum-RC extraction gives mean 3.551 ns and skew 0.635 ns (miss).
+You can name another database with
 ``OWN_CHECKS_ODB=...`` and another SPEF with ``OWN_CHECKS_SPEF=...``; the
 word ``CORNER`` in that path stands for ``slow`` or ``fast``, for a SPEF of
 each corner. ``make clock-report-pre-eco`` reports the routed database before

@@ -85,15 +85,22 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/post_place.tcl
 
 # Clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/pre_cts.tcl
-export PINITE_TAP_SINKS = 300
+# About 150 sinks to a tap or clock gate copy: with 300 the tree builder needed four levels below a
+# tap, with up to 0.55 ns of slew at the slow corner, and those taps set the late end of the tree
+# (run r11: balanced mean 3.618 ns placed, 3.541 ns routed with maximum RC; a trial with 150 on
+# r11's placement: 3.546 ns placed, late end 0.07 ns earlier).
+export PINITE_TAP_SINKS = 150
 export PINITE_TRUNK_SPAN = 1600
 export PINITE_SIDE_SPAN = 1200
+export PINITE_DRIVE_RISE = 90
+export PINITE_DRIVE_FAN = 100
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 12 -sink_clustering_max_diameter 50
 export PINITE_LEAF_SLEW = 0.12
 export PINITE_CLOCK_WINDOW = 0.28
-# Placement parasitics overstate the routed insertion by about 6% (run r1: 3.876 ns placed, 3.628 ns extracted),
-# so the root is padded to 3.55 ns here for a routed mean near 3.33 ns.
-export PINITE_CLOCK_TARGET = 3.55
+# The root is padded only when the balanced tree's placed mean is below this. Placement parasitics
+# overstate the insertion that maximum-RC extraction gives by about 2% (run r11: 3.626 ns placed,
+# 3.541 ns routed).
+export PINITE_CLOCK_TARGET = 3.40
 export SKIP_CTS_REPAIR_TIMING = 1
 
 # Timing repair sizes and buffers only. On run r1 the database after the tree's repair (11 pin

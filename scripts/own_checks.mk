@@ -13,16 +13,18 @@ PYTHON ?= python3
 OPENROAD ?= openroad
 
 # Latest database with a clock tree, and its parasitics once routed. With OWN_CHECKS_FINAL = 1
-# (make signoff) only the final routed database and its extracted parasitics are accepted. The
-# word CORNER in OWN_CHECKS_SPEF stands for slow or fast, for a SPEF of each corner.
+# (make signoff) only the final routed database is accepted. A final database is extracted here
+# for each corner with the kit's rules, maximum RC at the slow corner and minimum RC at the fast
+# one, as sign-off pairs them (scripts/extract_corners.tcl); the flow's 6_final.spef comes from
+# the platform's typical rules. The word CORNER in OWN_CHECKS_SPEF stands for slow or fast.
 OWN_CHECKS_FINAL ?= 0
 ifeq ($(OWN_CHECKS_FINAL),1)
 OWN_CHECKS_ODB ?= $(wildcard $(OWN_CHECKS_RESULTS)/6_final.odb)
-OWN_CHECKS_SPEF ?= $(wildcard $(OWN_CHECKS_RESULTS)/6_final.spef)
 else
 OWN_CHECKS_ODB ?= $(firstword $(wildcard $(addprefix $(OWN_CHECKS_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb)))
-OWN_CHECKS_SPEF ?= $(if $(findstring 6_final.odb,$(OWN_CHECKS_ODB)),$(wildcard $(OWN_CHECKS_RESULTS)/6_final.spef))
 endif
+OWN_CHECKS_EXTRACTED = $(OWN_CHECKS_OUT)/parasitics/CORNER.spef
+OWN_CHECKS_SPEF ?= $(if $(findstring 6_final.odb,$(OWN_CHECKS_ODB)),$(OWN_CHECKS_EXTRACTED))
 
 OWN_CHECKS_TIMING_ENV = PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) \
   PINITE_ODB=$(OWN_CHECKS_ODB) PINITE_SPEF=$(OWN_CHECKS_SPEF) \
@@ -49,7 +51,9 @@ clock-report gray-skew:
 	@if [ -z "$(OWN_CHECKS_ODB)" ]; then \
 	  echo "$@: FAIL: no database with a clock tree in $(OWN_CHECKS_RESULTS)"; exit 1; fi
 	@if [ "$(OWN_CHECKS_FINAL)" = 1 ] && [ -z "$(OWN_CHECKS_SPEF)" ]; then \
-	  echo "$@: FAIL: no extracted parasitics (6_final.spef) in $(OWN_CHECKS_RESULTS)"; exit 1; fi
+	  echo "$@: FAIL: no parasitics for the final database in $(OWN_CHECKS_RESULTS)"; exit 1; fi
+	@if [ "$(OWN_CHECKS_SPEF)" = "$(OWN_CHECKS_EXTRACTED)" ]; then \
+	  $(MAKE) --no-print-directory -f $(OWN_CHECKS_TOP) own-checks-parasitics || exit 1; fi
 	@echo "$@: database $(OWN_CHECKS_ODB), parasitics $(or $(OWN_CHECKS_SPEF),placement estimate)"
 	@mkdir -p $(OWN_CHECKS_OUT)/clock
 	@failed=0; \
@@ -62,6 +66,31 @@ clock-report gray-skew:
 	  grep -v '^\[\|^OpenROAD\|^Features\|^This program\|^Components' $$log; \
 	done; \
 	exit $$failed
+
+# Extract the final database at each corner, again only when the database differs from the one
+# extracted last
+.PHONY: own-checks-parasitics
+own-checks-parasitics:
+	@test -n "$(OWN_CHECKS_ODB)" || { echo "$@: FAIL: no final database in $(OWN_CHECKS_RESULTS)"; exit 1; }
+	@mkdir -p $(OWN_CHECKS_OUT)/parasitics
+	@key=$$(md5sum < $(OWN_CHECKS_ODB) | cut -c1-32); state=$(OWN_CHECKS_OUT)/parasitics/state; \
+	if [ -f $$state ] && [ "$$(cat $$state)" = "$$key $(OWN_CHECKS_ODB)" ] && \
+	  [ -s $(OWN_CHECKS_OUT)/parasitics/slow.spef ] && [ -s $(OWN_CHECKS_OUT)/parasitics/fast.spef ]; then \
+	  echo "$@: up to date for $(OWN_CHECKS_ODB)"; exit 0; fi; \
+	rm -f $$state; failed=0; pids=""; \
+	for corner in slow fast; do \
+	  ( cd $(OWN_CHECKS_OUT)/parasitics && PDK_ROOT=$(PDK_ROOT) PINITE_ODB=$(OWN_CHECKS_ODB) PINITE_CORNER=$$corner \
+	    PINITE_SPEF_OUT=$(OWN_CHECKS_OUT)/parasitics/$$corner.spef \
+	    $(OPENROAD) -exit -no_init -threads $(OWN_CHECKS_THREADS) $(OWN_CHECKS_ROOT)/scripts/extract_corners.tcl \
+	    > $(OWN_CHECKS_OUT)/parasitics/$$corner.log 2>&1 ) & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || failed=1; done; \
+	for corner in slow fast; do \
+	  grep '^extract-corners:' $(OWN_CHECKS_OUT)/parasitics/$$corner.log || echo "$@: FAIL: no result line for $$corner"; \
+	  grep -q '^extract-corners: '$$corner' corner' $(OWN_CHECKS_OUT)/parasitics/$$corner.log || failed=1; \
+	done; \
+	test $$failed = 0 || { echo "$@: FAIL"; exit 1; }; \
+	echo "$$key $(OWN_CHECKS_ODB)" > $$state
 
 elastic-figures:
 	cd $(OWN_CHECKS_ROOT) && PDK_ROOT=$(PDK_ROOT) $(PYTHON) scripts/elastic_figures.py --out $(OWN_CHECKS_OUT)/elastic

@@ -98,7 +98,8 @@ foreach tap [[ord::get_db_block] getInsts] {
 }
 puts "clock_balance: $tap_cells delay cells ahead of the trunk taps"
 
-# Delay each early group toward the late end of the tree. A group that is the whole load of a
+# Delay each early group into the window below the late end of the tree, aiming at its middle,
+# which keeps the mean insertion half a window below the late end. A group that is the whole load of a
 # clock buffer gets the delay cells ahead of that buffer. A group that shares its net with
 # other tree cells first gets its own clkbuf_8 or clkbuf_16 at its centroid. Each round corrects
 # only part of the shortfall, because the cells also load the tree above them.
@@ -121,7 +122,7 @@ for {set round 0} {$round < 5} {incr round} {
   if {$round == 0} {
     set late [lindex $arrivals [expr {int(0.995 * ([llength $arrivals] - 1))}]]
     set low [expr {$late - $window}]
-    set goal [expr {$late - $window / 3.0}]
+    set goal [expr {$late - $window / 2.0}]
   }
   puts [format "clock_balance: round %d, late arrival %.3f to %.3f ns, window %.3f to %.3f ns" \
     $round [lindex $arrivals 0] [lindex $arrivals end] $low $late]

@@ -185,7 +185,14 @@ proc add_chain {name tx ty with_tap {source ""} {hop_span ""} {landing 0}} {
   if {$hop_span eq ""} { set hop_span $::span }
   set distance [expr {abs($tx - $::port_x) + abs($ty - $::port_y)}]
   set stages [expr {max(1, int(ceil(double($distance) / $hop_span)))}]
-  set net [add_buffer ${name}_drive $::port_x $::port_y $source]
+  # The drive buffer sits PINITE_DRIVE_RISE um north of the pin and up to PINITE_DRIVE_FAN um
+  # toward the target, so that the first hop leaves above the south edge: on run r11, 15 hops that
+  # started in the rows at the pin, where global routing had planned met5 along the die edge, were
+  # detail-routed on met1 and met2 for up to 1,073 um.
+  set fan [expr {$::env(PINITE_DRIVE_FAN) * [$::block getDbUnitsPerMicron]}]
+  set drive_x [expr {$::port_x + max(-$fan, min($fan, $tx - $::port_x))}]
+  set drive_y [expr {$::port_y + $::env(PINITE_DRIVE_RISE) * [$::block getDbUnitsPerMicron]}]
+  set net [add_buffer ${name}_drive $drive_x $drive_y $source]
   for {set stage 1} {$stage < $stages} {incr stage} {
     set along [expr {double($distance) * $stage / $stages}]
     set rise [expr {abs($ty - $::port_y)}]
