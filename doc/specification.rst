@@ -832,15 +832,22 @@ decoder's register clock only while the two trees are balanced.
 The top of the tree is placed by ``flow/scripts/clock_trunk.tcl`` before the
 tree builder runs, because a builder's H-tree over the whole 3.5 by 2.2 mm
 core gives seven or eight levels of ``clkbuf_16`` at about 0.4 ns each. The
-free ``clk_core`` registers are split into regions of about 300 sinks on
+free ``clk_core`` registers are split into regions of about 150 sinks on
 their placed locations, and each region gets a ``clkbuf_16`` tap at its
-median location. Three root buffers beside the south pin share the chains of
+median location. With regions of about 300 the builder needed four levels
+below a tap, with up to 0.55 ns of slew at ``ss_100C_1v60``, and those taps
+set the late end of the tree. Three root buffers beside the south pin share the chains of
 ``clkbuf_16`` that run to the taps, with a repeater every 1,600 um at most,
-kept clear of the SRAMs.
+kept clear of the SRAMs. Each chain's drive buffer sits 90 um north of the
+pin and up to 100 um toward its target, so that no hop starts in the rows at
+the die edge: with the drive buffers at the pin, global routing planned the
+first hops along the edge on met5, and detailed routing put 15 of them on met1
+and met2 for up to 1,073 um, which made those chains slower or faster than
+the estimate by up to 0.3 ns.
 
 Each branch clock gate drives about 1,100 registers, which took the tree
 builder five levels below the gate. The registers of each branch are
-therefore split into four regions of about 275, and each region gets its own
+therefore split into regions of about 150, and each region gets its own
 copy of the gate cell at its median location, on the same enable and test
 inputs, driven by a chain of its own. Each SRAM clock pin and clock-mux test
 input gets a chain of its own from a side root on the port. The tree builder
@@ -868,8 +875,12 @@ After the builder, every register clock pin still over 0.12 ns of slew at
 within 60 um, which holds every clock pin under the 150 ps clock-pin slew
 limit with margin. Early taps and chains are then delayed as a whole, every
 group of sinks that arrives more than 0.28 ns before the late end of the tree
-gets delay cells ahead of its leaf buffer (``flow/scripts/clock_balance.tcl``),
-and the root is padded only while the mean is below the window.
+gets delay cells ahead of its leaf buffer toward the middle of that window
+(``flow/scripts/clock_balance.tcl``), and the root is padded only while the
+placed mean is below 3.40 ns. The tree is judged on the routed database before
+the post-route ECO, extracted with the kit's maximum RC rules at
+``ss_100C_1v60`` and minimum RC at ``ff_n40C_1v95``
+(``make clock-report-pre-eco``).
 
 Each lane clock drives a small tree in the lane strip with insertion delay at
 most 3.0 ns and skew at most 0.5 ns, which the lane receivers' budget assumes.
