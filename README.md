@@ -15,7 +15,7 @@ The committed flow now adds spare cells, ends the side-root clock chains in land
 - `signoff` passed every check but `record`, whose figures were still the previous layout's (cell area, excepted endpoints and setup slack moved with the changes). `signoff run --record` on the same database then gave SIGNOFF PASS with 30 checks passed and wrote `runs/signoff.csv`.
 - The project's clock report failed: `clk_core` skew 0.621 ns at `ss_100C_1v60` against 0.6 ns (mean 3.431 ns). It stands in `signoff/pending`. Every other own check and `make handoff` passed.
 
-The post-route ECO now also trims early register groups into the late end of the tree less 0.62 ns of late arrival (`ECO_CLOCK_WINDOW`), by stepping the delay cells above them or adding a `clkbuf_2` ahead of their leaf buffer. Run as `make eco` and `make gds` on a copy of run r11's routed database, it stepped or added 72 cells, both modes were clean after routing (setup +0.315 ns, hold +0.024 ns), and `make clock-report` then passed: `clk_core` mean 3.440 ns and skew 0.571 ns at `ss_100C_1v60`. The sign-off and the other own checks were not run on that database (`runs/build_r11.rst`). Release 1.1 has not been built: it needs a clean `make signoff` of a commit that includes the trim.
+The post-route ECO now also trims early register groups into the late end of the tree less 0.62 ns of late arrival (`ECO_CLOCK_WINDOW`), by stepping the delay cells above them or adding a `clkbuf_2` ahead of their leaf buffer. Run as `make eco` and `make gds` on a copy of run r11's routed database (variant `r11e`), it stepped or added 72 cells and both modes were clean after routing (setup +0.315 ns, hold +0.024 ns). The clock report then read `clk_core` mean 3.440 ns and skew 0.571 ns, but on the flow's `6_final.spef`, which the platform's typical rules give. The own clock and Gray-bus checks now extract the final database with the kit's maximum RC at `ss_100C_1v60` and minimum RC at `ff_n40C_1v95`, as sign-off does, and on that extraction r11e misses: mean 3.551 ns, skew 0.635 ns. The `clk_core` figures of r11 below were read the old way too; sign-off's own clock arrival figure for r11 at `ss_100C_1v60` is 3.543 ns.
 
 ## Targets and results
 
@@ -27,7 +27,7 @@ Timing figures are at `ss_100C_1v60` with 5% OCV unless the row says otherwise. 
 | Setup and hold, both modes, slow and fast corners | closed after routing, extracted parasitics | func setup +0.313 ns at `ss_100C_1v60`, hold +0.021 ns at `ff_n40C_1v95`; routed setup before the ECO +0.315 ns | `80ebcf3`, `signoff` slack on r11; ECO log | closed |
 | Throughput | one block per 790 core cycles at three iterations | every pass p to p+3 interval exactly 790 cycles while backlogged | `80ebcf3`, `signoff` bench | closed |
 | Elastic buffers | no overflow or underflow at +200 and -200 ppm with 32 symbols of skew | no overflow, high-water fill 1 of 8 on every lane, `RING_MIN_SPARE` 302, block period 800 cycles | `80ebcf3`, `make elastic-figures` in r11 | closed |
-| `clk_core` tree | insertion 3.2 to 3.5 ns, skew at most 0.6 ns | mean 3.431 ns, skew 0.621 ns at `ss_100C_1v60`; 1.355 ns and 0.297 ns at `ff_n40C_1v95` | `80ebcf3`, `make clock-report` on r11 | open (pending) |
+| `clk_core` tree | insertion 3.2 to 3.5 ns, skew at most 0.6 ns | mean 3.431 ns, skew 0.621 ns at `ss_100C_1v60`; 1.355 ns and 0.297 ns at `ff_n40C_1v95` (on `6_final.spef`, typical RC; with maximum RC the tree before the ECO read mean 3.541 ns, skew 0.676 ns) | `80ebcf3`, `make clock-report` and `make clock-report-pre-eco` on r11 | open (pending) |
 | Lane clock trees | insertion at most 3.0 ns, skew at most 0.5 ns | insertion at most 1.965 ns, skew at most 0.044 ns | `80ebcf3`, `make clock-report` on r11 | met |
 | Gray-bus skew | at most 3.0 ns bit to bit, slow and fast corners | worst 1.858 ns at `ss_100C_1v60` | `80ebcf3`, `make gray-skew` on r11 | met |
 | Outline | 1.6:1, from 46% utilization; die at most 7,879,000 um2 from RTL freeze | die 3,541.08 x 2,224.96 um (7,878,761 um2), 46.05% at the floorplan | `80ebcf3`, `make check-floorplan` on r11's placed database (97 of 97) | met |
