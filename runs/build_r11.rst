@@ -195,7 +195,13 @@ round, 110 nets changed, both modes clean after routing (func setup
 ``make clock-report`` on its final database with ``6_final.spef`` passed at
 both corners: ``clk_core`` mean 3.440 ns and skew 0.571 ns at
 ``ss_100C_1v60`` (3.237 to 3.808 ns), 1.358 ns and 0.288 ns at
-``ff_n40C_1v95``.
+``ff_n40C_1v95``. ``6_final.spef`` is the flow's own extraction with the
+platform's typical rules. With the kit's maximum-RC extraction at
+``ss_100C_1v60`` and minimum RC at ``ff_n40C_1v95``, which the own checks read
+from ``c9407d5`` on, the same database misses: mean 3.551 ns, skew 0.635 ns
+(3.321 to 3.956 ns); 1.313 ns and 0.244 ns at ``ff_n40C_1v95``. The r11
+figures of the own clock report above were read on ``6_final.spef`` too;
+sign-off's own clock arrival figure for r11 at ``ss_100C_1v60`` is 3.543 ns.
 
 Not run
 -------

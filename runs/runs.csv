@@ -50,3 +50,6 @@ rebuild A after the ECO,208d746 (clean clone of 3252651 through routing),ECO rou
 rebuild B (make signoff),976e992 fast-forwarded to e6676ed (fresh clone),make signoff: PASS in 6 h 8 min; SIGNOFF PASS with record; own checks and handoff PASS,0.010004,0,0.024896,0,0,7757115,132185
 s1 (changes of this work on the rebuild's floorplan),f852ee5 (spares of f852ee5),post-route ECO and finish; sign-off SIGNOFF FAIL on record only (excepted endpoints); clock-report PASS (skew 0.526 ns),0.22576,0,0.023658,0,0,7757115,132185
 r11 (make signoff in a clean clone),80ebcf3 (fresh clone),make signoff: FAIL (record on old figures; clock-report skew 0.621 ns); signoff --record SIGNOFF PASS; handoff PASS; 3 h 25 min,0.312559,0,0.021176,0,0,7757115,132185
+d1 (clock tree trial on r11's placement),80ebcf3 placement; tree of c9407d5 with the balancing goal in the upper third,detailed routing; clock report before the ECO mean 3.453 ns skew 0.612 ns (maximum RC),,,,,,7757115,132185
+d3 (clock tree trial on r11's placement),80ebcf3 placement; tree of c9407d5 with clock wires estimated at 0.267 ohm and 0.179 fF per um,detailed routing; clock report before the ECO mean 3.539 ns skew 0.669 ns (maximum RC),,,,,,7757115,132185
+r12 (make signoff in a clean clone),c9407d5 (fresh clone),make signoff: FAIL (own clock-report skew 0.636 ns); SIGNOFF PASS with record; handoff PASS; 3 h 56 min,0.123972,0,0.014177,0,0,7757115,132185

@@ -2,53 +2,56 @@
 
 Pinite-TEQ is the quad-diversity turbo demodulator of the troposcatter modem ASIC, built as one flat block on sky130hd at 75 MHz. It aligns four diversity lanes that arrive on their own recovered clocks, runs two or three soft-interference-cancellation passes over every 256-symbol block together with the turbo decoder, and sends extrinsic LLRs to the decoder on its east edge. At `TAPS` = 2 it synthesizes to 132,185 cells (release 1.0, sign-off size check) around ten SRAM macros.
 
-![Routed layout of run r11](runs/layout.png)
+![Routed layout of run r12](runs/layout.png)
 
-The picture shows the routing layers of the GDS of run `r11`, which `make signoff` built from a clean clone of `80ebcf3` (`runs/build_r11.rst`): the eight ring macros in two columns on the west, the soft-symbol macro north-east and the channel-state macro south-east, with the lane pins on the west edge, the decoder links on the east edge and the register port on the north edge.
+The picture shows the routing layers of the GDS of run `r12`, which `make signoff` built from a clean clone of `c9407d5` (`runs/build_r12.rst`): the eight ring macros in two columns on the west, the soft-symbol macro north-east and the channel-state macro south-east, with the lane pins on the west edge, the decoder links on the east edge and the register port on the north edge.
 
 ## Sign-off
 
 Release 1.0 (run `r2`) is the signed-off release, and the hand-off views that the chip team holds are its own (`runs/release_1_0.rst`). Its database is superseded as a build: the committed flow no longer rebuilds it, since its floorplan stage ran before pin swaps were barred, and it has no spare cells.
 
-The committed flow now adds spare cells, ends the side-root clock chains in landing buffers, keeps the soft mapper south of the soft-symbol macro, buffers long SRAM inputs at the pin and repairs antennas with diodes before routing and with rounds that reuse the router's pin access. Its clean build, run `r11` (`make signoff FLOW_VARIANT=r11 NUM_CORES=8` in a fresh clone of `80ebcf3`, 3 h 25 min), is not signed off in full:
+The committed flow adds spare cells, builds the `clk_core` trunk to taps of about 150 sinks with side-root chains that end in landing buffers, keeps the soft mapper south of the soft-symbol macro, buffers long SRAM inputs at the pin, repairs antennas with diodes before routing and with rounds that reuse the router's pin access, and trims early register clock groups in the post-route ECO. The own clock and Gray-bus checks read the final database extracted with the kit's maximum RC at `ss_100C_1v60` and minimum RC at `ff_n40C_1v95`, as sign-off does; up to `4b7cc0a` they read the flow's typical-RC `6_final.spef`, which made the clock tree look 0.1 ns shorter and its skew smaller than sign-off's extraction gives.
 
-- `signoff` passed every check but `record`, whose figures were still the previous layout's (cell area, excepted endpoints and setup slack moved with the changes). `signoff run --record` on the same database then gave SIGNOFF PASS with 30 checks passed and wrote `runs/signoff.csv`.
-- The project's clock report failed: `clk_core` skew 0.621 ns at `ss_100C_1v60` against 0.6 ns (mean 3.431 ns). It stands in `signoff/pending`. Every other own check and `make handoff` passed.
+Its latest clean build, run `r12` (`make signoff FLOW_VARIANT=r12 NUM_CORES=8` in a fresh clone of `c9407d5`, 3 h 56 min), is not signed off in full:
 
-The post-route ECO now also trims early register groups into the late end of the tree less 0.62 ns of late arrival (`ECO_CLOCK_WINDOW`), by stepping the delay cells above them or adding a `clkbuf_2` ahead of their leaf buffer. Run as `make eco` and `make gds` on a copy of run r11's routed database (variant `r11e`), it stepped or added 72 cells and both modes were clean after routing (setup +0.315 ns, hold +0.024 ns). The clock report then read `clk_core` mean 3.440 ns and skew 0.571 ns, but on the flow's `6_final.spef`, which the platform's typical rules give. The own clock and Gray-bus checks now extract the final database with the kit's maximum RC at `ss_100C_1v60` and minimum RC at `ff_n40C_1v95`, as sign-off does, and on that extraction r11e misses: mean 3.551 ns, skew 0.635 ns. The `clk_core` figures of r11 below were read the old way too; sign-off's own clock arrival figure for r11 at `ss_100C_1v60` is 3.543 ns.
+- `signoff` gave SIGNOFF PASS with 30 checks passed, `record` included.
+- The project's clock report failed: `clk_core` skew 0.636 ns at `ss_100C_1v60` against 0.6 ns (mean 3.419 ns). It stands in `signoff/pending`. Every other own check and `make handoff` passed.
+- The tree is not closed at its own stage: before the ECO it read mean 3.400 ns and skew 0.669 ns, and the ECO's register trim stepped or added 145 delay cells. Functional setup before the ECO fell to -0.046 ns (r11: +0.315 ns), on paths between branch registers below different clock gate copies; the ECO repaired it, and sign-off read +0.124 ns.
+
+Release 1.1 has not been built. The trials behind the tree changes and what they showed are in `runs/clock_tree_trials.rst`.
 
 ## Targets and results
 
-Timing figures are at `ss_100C_1v60` with 5% OCV unless the row says otherwise. Figures that rest on the SRAM macros use their typical-only Liberty view and are estimates. Sign-off figures are from `signoff run --record` on the final database of run `r11` (built from `80ebcf3`, `runs/signoff.csv`); the own checks and `make handoff` ran inside that build's `make signoff`.
+Timing figures are at `ss_100C_1v60` with 5% OCV unless the row says otherwise. Figures that rest on the SRAM macros use their typical-only Liberty view and are estimates. Figures are from run `r12`, `make signoff` of `c9407d5` in a clean clone (`runs/build_r12.rst`): sign-off figures from its `signoff` run, own checks and `make handoff` from the same `make signoff`. `runs/signoff.csv` holds run r11's figures, which r12's `record` check found within 2%.
 
 | Target | Specification | Measured | Commit, run | State |
 |---|---|---|---|---|
-| Cell count | corrected estimate 131,000 at `TAPS` = 2, ceiling 262,000 | 132,185 (127,892 logic) | `80ebcf3`, `signoff` size on r11 | met |
-| Setup and hold, both modes, slow and fast corners | closed after routing, extracted parasitics | func setup +0.313 ns at `ss_100C_1v60`, hold +0.021 ns at `ff_n40C_1v95`; routed setup before the ECO +0.315 ns | `80ebcf3`, `signoff` slack on r11; ECO log | closed |
-| Throughput | one block per 790 core cycles at three iterations | every pass p to p+3 interval exactly 790 cycles while backlogged | `80ebcf3`, `signoff` bench | closed |
-| Elastic buffers | no overflow or underflow at +200 and -200 ppm with 32 symbols of skew | no overflow, high-water fill 1 of 8 on every lane, `RING_MIN_SPARE` 302, block period 800 cycles | `80ebcf3`, `make elastic-figures` in r11 | closed |
-| `clk_core` tree | insertion 3.2 to 3.5 ns, skew at most 0.6 ns | mean 3.431 ns, skew 0.621 ns at `ss_100C_1v60`; 1.355 ns and 0.297 ns at `ff_n40C_1v95` (on `6_final.spef`, typical RC; with maximum RC the tree before the ECO read mean 3.541 ns, skew 0.676 ns) | `80ebcf3`, `make clock-report` and `make clock-report-pre-eco` on r11 | open (pending) |
-| Lane clock trees | insertion at most 3.0 ns, skew at most 0.5 ns | insertion at most 1.965 ns, skew at most 0.044 ns | `80ebcf3`, `make clock-report` on r11 | met |
-| Gray-bus skew | at most 3.0 ns bit to bit, slow and fast corners | worst 1.858 ns at `ss_100C_1v60` | `80ebcf3`, `make gray-skew` on r11 | met |
-| Outline | 1.6:1, from 46% utilization; die at most 7,879,000 um2 from RTL freeze | die 3,541.08 x 2,224.96 um (7,878,761 um2), 46.05% at the floorplan | `80ebcf3`, `make check-floorplan` on r11's placed database (97 of 97) | met |
-| Spare cells | about 1% of the logic, the specification's mix, every logic cell within 250 um of a cluster | 137 clusters, 1,644 cells (1.14% of 144,322); farthest logic cell 216 um; all 1,644 in the final database | `80ebcf3`, `make check-floorplan` on r11 | met |
-| Routing, DRC, LVS | met1 to met5, grid on met4 and met5 | DRC, LVS, routing and antenna checks pass | `80ebcf3`, `signoff` on r11 | met |
-| Equivalence with the RTL | the layout netlist matches the RTL register by register | `rtl` passes (7 of 7 items), `equiv` passes | `80ebcf3`, `signoff` on r11 | met |
-| Electrical | slew 1.0 ns, capacitance and fanout limits | `electrical` passes (19 of 19 items) | `80ebcf3`, `signoff` on r11 | met |
-| Static IR drop | at most 3% per rail, each SRAM at 3 mW above its Liberty power, fed at the met5 strap ends | `ir` passes (2 of 2 items; estimate) | `80ebcf3`, `signoff` ir on r11 | met |
-| Power | reported | 193.2 mW on the workload at `tt_025C_1v80` | `80ebcf3`, `signoff` power on r11 | reported |
-| Four-state reset | no control output unknown after reset | 5,000 core and 3,333 register cycles without an unknown control output | `80ebcf3`, `make reset-xcheck` in r11 | met |
-| Scan | 16 chains, lockups between clock trees, 0011 shifts through every chain | the 0011 pattern shifts through all 16 chains of `6_final.v`, every length as the flow's `scan_chains.txt` | `80ebcf3`, `make scan-shift` in r11 | met |
-| Hand-off views | every view built and read back | `make handoff` builds every view of r11 and reads each one back (PASS) | `80ebcf3`, `make handoff` in r11 | met |
+| Cell count | corrected estimate 131,000 at `TAPS` = 2, ceiling 262,000 | 132,185 | `c9407d5`, `signoff` size on r12 | met |
+| Setup and hold, both modes, slow and fast corners | closed after routing, extracted parasitics | func setup +0.124 ns at `ss_100C_1v60`, hold +0.014 ns at `ff_n40C_1v95`; shift setup +11.282 ns; routed func setup before the ECO -0.046 ns (2 endpoints) | `c9407d5`, `signoff` slack on r12; ECO log | closed after the ECO; open before it |
+| Throughput | one block per 790 core cycles at three iterations | every pass p to p+3 interval exactly 790 cycles while backlogged | `c9407d5`, `signoff` bench on r12 | closed |
+| Elastic buffers | no overflow or underflow at +200 and -200 ppm with 32 symbols of skew | no overflow, high-water fill 1 of 8 on every lane, `RING_MIN_SPARE` 302, block period 800 cycles | `c9407d5`, `signoff` bench and `make elastic-figures` in r12 | closed |
+| `clk_core` tree | insertion 3.2 to 3.5 ns, skew at most 0.6 ns, closed before the ECO | final: mean 3.419 ns, skew 0.636 ns at `ss_100C_1v60` (maximum RC); 1.276 ns and 0.247 ns at `ff_n40C_1v95`. Before the ECO: mean 3.400 ns, skew 0.669 ns | `c9407d5`, `make clock-report` in r12; pre-ECO report on r12's `5_route_pre_eco.odb` | open (pending) |
+| Lane clock trees | insertion at most 3.0 ns, skew at most 0.5 ns | insertion at most 2.058 ns, skew at most 0.061 ns (maximum RC) | `c9407d5`, `make clock-report` in r12 | met |
+| Gray-bus skew | at most 3.0 ns bit to bit, slow and fast corners | worst 1.200 ns at `ss_100C_1v60`, 0.382 ns at `ff_n40C_1v95` (maximum and minimum RC) | `c9407d5`, `make gray-skew` in r12 | met |
+| Outline | 1.6:1, from 46% utilization; die at most 7,879,000 um2 from RTL freeze | die 3,541.08 x 2,224.96 um (7,878,761 um2), 46.05% at the floorplan | `c9407d5`, `scripts/check_floorplan.py` on r12's placed database (97 of 97) | met |
+| Spare cells | about 1% of the logic, the specification's mix, every logic cell within 250 um of a cluster | 137 clusters, 1,644 cells (1.14% of 144,322); farthest logic cell 216 um | `c9407d5`, `scripts/check_floorplan.py` on r12's placed database | met |
+| Routing, DRC, LVS | met1 to met5, grid on met4 and met5 | DRC, LVS, routing and antenna checks pass | `c9407d5`, `signoff` on r12 | met |
+| Equivalence with the RTL | the layout netlist matches the RTL register by register | `rtl` passes (7 of 7 items), `equiv` passes | `c9407d5`, `signoff` on r12 | met |
+| Electrical | slew 1.0 ns, capacitance and fanout limits | `electrical` passes (19 of 19 items) | `c9407d5`, `signoff` on r12 | met |
+| Static IR drop | at most 3% per rail, each SRAM at 3 mW above its Liberty power, fed at the met5 strap ends | `ir` passes (2 of 2 items; estimate) | `c9407d5`, `signoff` ir on r12 | met |
+| Power | reported | 196.3 mW on the workload at `tt_025C_1v80`, 52.2 mW of it in the clock | `c9407d5`, `signoff` power on r12 | reported |
+| Four-state reset | no control output unknown after reset | 5,000 core cycles after the reset release without an unknown control output | `c9407d5`, `make reset-xcheck` in r12 | met |
+| Scan | 16 chains, lockups between clock trees, 0011 shifts through every chain | the 0011 pattern shifts through all 16 chains of `6_final.v`, every length as the flow's `scan_chains.txt` | `c9407d5`, `make scan-shift` in r12 | met |
+| Hand-off views | every view built and read back | `make handoff` builds every view of r12 and reads each one back (PASS) | `c9407d5`, `make handoff` in r12 | met |
 
 ## Status
 
-Not signed off at the committed flow: the `clk_core` skew of run r11 (0.621 ns against 0.6 ns) stands in `signoff/pending`. Release 1.0 stays the signed-off release. What is thin or left out:
+Not signed off at the committed flow: the `clk_core` skew of run r12 (0.636 ns against 0.6 ns, maximum RC) stands in `signoff/pending`. Release 1.0 stays the signed-off release. What is thin or left out:
 
-- The `clk_core` skew. In run r11 the latest registers sit four tree-builder levels below tap 9, behind a level with 0.526 ns of slew, and the earliest are branch 2 and 3 registers that balancing left at the early end. The clock tree stage balances on placement estimates; the routed database before the ECO read 0.676 ns with the kit's maximum-RC extraction (mean 3.541 ns), so the target of closing the tree at its own stage is not met. The ECO's register trim is the guard for it and has not yet been through a full build.
-- Several clock trunk nets at the south pin are routed partly on met1 and met2 (up to 497 um), although global routing is given met3 to met5 for clock nets; the cause was not found (`runs/run_s1.rst`).
-- Before the ECO, 71 to 86 pins are over the slew limit on the `test_mode` net to the clock gate copies and its diodes, which the flow's repair leaves alone under case analysis; the ECO repairs them, as in run r2.
-- Hold is closed with 21 ps at `ff_n40C_1v95`.
+- The `clk_core` tree is not closed at its own stage. It balances on placement estimates, and routing moves whole trunk chains against them: in the trials the long west chains arrive up to 0.35 ns earlier than placed, and the chains with met1 or met2 hops up to 0.15 ns later (`runs/clock_tree_trials.rst`). Global routing puts more than 100 um of met1 or met2 on 16 to 19 of 152 trunk nets although clock nets are given met3 to met5. The ECO's register trim narrows the final skew but did not close it in r12.
+- Functional setup before the ECO is -0.046 ns in r12, on branch paths whose launch and capture registers hang below different copies of a clock gate; the ECO closes it (+0.124 ns at sign-off), so the target of +0.1 ns before the ECO is not met at the committed settings. Run r11, with regions of 300 sinks, had +0.315 ns before the ECO.
+- Before the ECO, 77 pins are over the slew limit on the `test_mode` net to the clock gate copies and its diodes, which the flow's repair leaves alone under case analysis; the ECO repairs them.
+- Hold is closed with 14 ps at `ff_n40C_1v95`.
 - Timing through the SRAMs rests on their typical-only view with a 10% derate, so those figures are estimates.
 - Four mutants survive, within the `mutants` check's bar: the channel-state macro's inverted clock stands on a proof, two register-port mutants on bench assertions of the host's handshake, and branch 2's clock gate with its test input stuck at 1 on reasoning alone, since no port shows it and sign-off's `design` check bars a bench that reaches inside the design (`doc/verification.rst`).
 
@@ -84,8 +87,8 @@ CI runs `make ci`, which `.ci/run` calls. It runs the lock, design, bench, cover
 make ci
 ```
 
-`make signoff` builds every stage from synthesis to GDS (`make flow`, the ECO included), then runs the sign-off, the own checks on the final database and `make handoff`, and fails at the end if any failed. The shift hold stages and the ECO are keyed on the content of their inputs, so a resumed `make signoff` redoes no finished stage. At 8 threads the whole of it took 3 h 25 min in run r11, with another build beside it for most of that time: synthesis 3 min, placement 23 min, clock tree 6 min, global routing 36 min, detailed routing with two antenna rounds 38 min, the ECO's one round 24 min, the finish 5 min, the sign-off 44 min and the own checks and hand-off views 25 min (`runs/build_r11.rst`). It runs outside CI:
+`make signoff` builds every stage from synthesis to GDS (`make flow`, the ECO included), then runs the sign-off, the own checks on the final database and `make handoff`, and fails at the end if any failed. The shift hold stages and the ECO are keyed on the content of their inputs, so a resumed `make signoff` redoes no finished stage. At 8 threads the whole of it took 3 h 56 min in run r12, with trial runs on 4 to 7 threads beside it for most of that time: synthesis and floorplan 3 min, placement 24 min, clock tree 7 min, global routing 46 min, detailed routing with two antenna rounds 39 min, the ECO's one round 43 min (with one detailed-routing retry), the finish 4 min, the sign-off 49 min and the own checks and hand-off views 20 min (`runs/build_r12.rst`). Run r11 took 3 h 25 min (`runs/build_r11.rst`). It runs outside CI:
 
 ```
-make signoff FLOW_VARIANT=r11
+make signoff FLOW_VARIANT=r12
 ```
