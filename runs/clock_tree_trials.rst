@@ -84,6 +84,20 @@ of the window (d1 to r12) lowered the routed mean by 0.05 ns and widened the
 skew by 0.06 ns, since the groups that routing makes early are then placed
 earlier still.
 
+Setup before the ECO
+--------------------
+
+Read on the same routed databases and maximum-RC extraction with the
+functional constraints, the worst ``clk_core`` setup slack at
+``ss_100C_1v60`` was -0.20 ns in d1 and -0.42 ns in d3 (r11: +0.315 ns, r12:
+-0.046 ns from the ECO's report). In each the worst endpoints are equalizer
+weights and channel-estimator products of the branches, between registers
+below different copies of a branch's clock gate. With regions of about 150
+loads each branch's registers hang below seven copies instead of four, so a
+tree that routing moves copy by copy costs the datapath setup. Regions of
+about 300 for the gate copies with about 150 for the free-register taps is
+untried.
+
 Not done
 --------
 
