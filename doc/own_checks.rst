@@ -340,6 +340,16 @@ the flow's extracted parasitics (``6_final.spef``), at commit ``7575eaf``.
      - passes: the 0011 pattern shifts through all 16 chains of ``6_final.v``
        (8,223 flops, 1,092 shift cycles)
 
+Those clock figures were read on ``6_final.spef``, the flow's own
+extraction with the platform's typical rules. On the kit's maximum-RC
+extraction, which the checks read from ``c9407d5`` on, the same release 1.0
+database misses at ``ss_100C_1v60``: ``clk_core`` mean 3.600 ns, skew
+0.634 ns (3.319 to 3.954 ns); 1.334 ns and 0.221 ns at ``ff_n40C_1v95``. On
+run ``r12`` (``c9407d5``, ``runs/build_r12.rst``) ``make signoff`` ran every
+script on the maximum- and minimum-RC extraction: every one passes but the
+clock report, which misses the ``clk_core`` skew (mean 3.419 ns, skew
+0.636 ns at ``ss_100C_1v60``).
+
 On the clean rebuild of the committed flow (``runs/clean_signoff.rst``,
 rebuild A, at commit ``208d746``) every script passes too: ``clk_core`` mean
 3.397 ns with skew 0.434 ns (3.199 to 3.633 ns) at ``ss_100C_1v60`` and

@@ -149,3 +149,11 @@ Not run
   test input stuck at 1) still stands on reasoning alone
   (``doc/verification.rst``); the ``mutants`` check passes with it as one of
   four survivors.
+- The clock report above read the flow's ``6_final.spef``, which the
+  platform's typical rules give. Read again from ``c9407d5`` on with the
+  kit's maximum RC at ``ss_100C_1v60`` and minimum RC at ``ff_n40C_1v95``
+  (``make clock-report FLOW_VARIANT=r2 OWN_CHECKS_FINAL=1`` on the release
+  database, 26 December 2026), the release misses both ``clk_core`` targets
+  at ``ss_100C_1v60``: mean 3.600 ns, skew 0.634 ns (3.319 to 3.954 ns); at
+  ``ff_n40C_1v95`` it reads 1.334 ns and 0.221 ns. The hand-off latency file
+  of the release was extracted with maximum RC and stands as written.

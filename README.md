@@ -8,7 +8,7 @@ The picture shows the routing layers of the GDS of run `r12`, which `make signof
 
 ## Sign-off
 
-Release 1.0 (run `r2`) is the signed-off release, and the hand-off views that the chip team holds are its own (`runs/release_1_0.rst`). Its database is superseded as a build: the committed flow no longer rebuilds it, since its floorplan stage ran before pin swaps were barred, and it has no spare cells.
+Release 1.0 (run `r2`) is the signed-off release, and the hand-off views that the chip team holds are its own (`runs/release_1_0.rst`). Its own clock report passed on the flow's typical-RC SPEF; read with the kit's maximum RC, as sign-off pairs the slow corner, its `clk_core` tree misses both targets at `ss_100C_1v60` (mean 3.600 ns, skew 0.634 ns). Its hand-off latency file was extracted with maximum RC and stands. Its database is superseded as a build: the committed flow no longer rebuilds it, since its floorplan stage ran before pin swaps were barred, and it has no spare cells.
 
 The committed flow adds spare cells, builds the `clk_core` trunk to taps of about 150 sinks with side-root chains that end in landing buffers, keeps the soft mapper south of the soft-symbol macro, buffers long SRAM inputs at the pin, repairs antennas with diodes before routing and with rounds that reuse the router's pin access, and trims early register clock groups in the post-route ECO. The own clock and Gray-bus checks read the final database extracted with the kit's maximum RC at `ss_100C_1v60` and minimum RC at `ff_n40C_1v95`, as sign-off does; up to `4b7cc0a` they read the flow's typical-RC `6_final.spef`, which made the clock tree look 0.1 ns shorter and its skew smaller than sign-off's extraction gives.
 
