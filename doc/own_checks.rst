@@ -283,6 +283,15 @@ slots. With that copy alone, 1,500 cycles passed.
        ``set_max_transition 0.5 -clock_path [all_clocks]`` added, on
        ``3_place.odb``
      - ``clock-path slew limit 0.5000 ns, 2473 pins over it``
+   * - ``clock-report`` with ``OWN_CHECKS_FINAL=1``
+     - the final database of run ``r11e``, which passed on ``6_final.spef``,
+       now extracted with maximum RC
+     - ``MISS mean insertion above 3.5, skew above 0.6`` (3.551 ns,
+       0.635 ns)
+   * - ``own-checks-parasitics``
+     - a variant with no final database; ``scripts/extract_corners.tcl``
+       alone on a database path that does not exist
+     - ``no final database in ...``; ``extract-corners: FAIL: no database``
    * - ``gray-skew``
      - the placed database ``3_place.odb``
      - read pointer skew 6.0 to 6.7 ns at ``ss_100C_1v60``, D pins reached
