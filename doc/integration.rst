@@ -67,7 +67,12 @@ were written from ``pinite_teq_func.sdc`` without its ``set_driving_cell``,
 so no arc counts a driving cell and your chip-level timing applies the real
 driver. The SDC's derates (5% on cells and nets, 10% on the SRAMs) were
 in force. The arcs include the block's clock insertion delay. The models list
-``VDD`` and ``VSS`` as pins without arcs.
+``VDD`` and ``VSS`` as pins without arcs. The clock latencies in
+``pinite_teq_clock_latency.txt`` are read with the same constraints, without
+the driving cell on the clock port, so at ``ss_100C_1v60`` they are lower than
+the project's clock report and sign-off, which count the SDC's driving cell:
+on run ``r12`` the ``clk_core`` mean was 3.105 ns in the latency file against
+3.419 ns in the clock report (``runs/build_r12.rst``).
 
 Each model holds one clock-to-output table for each output and does not tell
 the early path from the late one, so a hold check at the chip level that
