@@ -98,10 +98,28 @@ tree that routing moves copy by copy costs the datapath setup. Regions of
 about 300 for the gate copies with about 150 for the free-register taps is
 untried.
 
+Global-route parasitics
+-----------------------
+
+Whether the taps could be balanced after global routing instead was read on
+d1: each tap's arrival on d1's ``5_1_grt.odb`` with ``estimate_parasitics
+-global_routing`` against its arrival after detailed routing with maximum RC.
+With the platform's layer values the difference has a spread of 0.120 ns over
+the 53 taps (0.107 ns from the placement estimate); with every layer's
+resistance raised 1.7 times and the capacitances moved toward the extracted
+trunk average, 0.104 ns. The routes that detailed routing and its antenna
+rounds make, not the estimate's wire values, set most of the spread, so
+balancing on global-route parasitics would not by itself close the skew.
+
+Run d5 (gate copies of about 276 loads, free-register taps of about 150, in a
+worktree of ``e8a0893`` with the gate region size as a variable of its own)
+balanced to a placed mean of 3.564 ns (r12: 3.501 ns). It was not routed.
+
 Not done
 --------
 
-No trial closed the skew before the ECO. Balancing the taps after global
-routing on its own parasitics, which see the met1 and met2 detours, and a
-layer setting that keeps the trunk hops off met1 and met2 through detailed
-routing, are untried. d4 and d2 were not routed.
+No trial closed the skew before the ECO. Balancing the chains on routed
+trunk nets (routing the trunk before the other nets, or a tap trim after
+detailed routing inside the routing stage), a layer setting that keeps the
+trunk hops off met1 and met2 through detailed routing, and gate copies of
+about 300 loads through routing are untried. d4 and d2 were not routed.
