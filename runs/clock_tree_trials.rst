@@ -112,7 +112,7 @@ rounds make, not the estimate's wire values, set most of the spread, so
 balancing on global-route parasitics would not by itself close the skew.
 
 Run d5 (gate copies of about 276 loads, free-register taps of about 150, in a
-worktree of ``e8a0893`` with the gate region size as a variable of its own)
+worktree of ``c097119`` with the gate region size as a variable of its own)
 balanced to a placed mean of 3.564 ns (r12: 3.501 ns). It was not routed.
 
 Not done
