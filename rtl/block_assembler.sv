@@ -57,6 +57,8 @@ module block_assembler
   logic [BRANCHES-1:0]                 framing;
   logic [BRANCHES-1:0]                 complete;
   logic [BRANCHES-1:0]                 discard;
+  logic [BRANCHES-1:0]                 lane_rst_seen_n;
+  logic [BRANCHES-1:0]                 reset_start;
 
   // Open block
   logic                      open_valid;
@@ -151,6 +153,20 @@ module block_assembler
     end
   end
 
+  // Find the first core cycle of each synchronized lane reset. The blocks
+  // that the branch holds when its reset asserts are discarded once, on that
+  // cycle; a block that opens while the lane stays in reset waits for its
+  // marker and ends as a deskew error if none comes within the window.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lane_rst_seen_n <= '0;
+    end else begin
+      lane_rst_seen_n <= lane_rst_n;
+    end
+  end
+
+  assign reset_start = lane_rst_seen_n & ~lane_rst_n;
+
   // Classify the words written this cycle
   always_comb begin
     for (int b = 0; b < BRANCHES; b++) begin
@@ -158,7 +174,7 @@ module block_assembler
       repeated[b] = open_valid && open_marked[b];
       framing[b] = marker_event[b] && has_previous_marker[b] && (symbol_index[b] != LAST_SYMBOL || repeated[b]);
       complete[b] = report_event[b] && !report_marker[b] && has_previous_marker[b] && symbol_index[b] == LAST_SYMBOL - 1'b1;
-      discard[b] = framing[b] || !lane_rst_n[b];
+      discard[b] = framing[b] || reset_start[b];
     end
   end
 
@@ -185,9 +201,9 @@ module block_assembler
 
   // Follow the open block through its window. It is discarded when a branch
   // of its mask is discarded, and also when the lane that times the window
-  // is reset, because the window could otherwise never close.
+  // enters reset, because the window could otherwise never close.
   always_comb begin
-    open_survives = open_valid && !(|(discard & open_mask)) && lane_rst_n[open_first];
+    open_survives = open_valid && !(|(discard & open_mask)) && !reset_start[open_first];
     joined = marker_event & open_mask & ~open_marked & {BRANCHES{open_survives}};
     marked_next = open_marked | joined;
     start_next = open_start;

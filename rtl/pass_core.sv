@@ -336,6 +336,7 @@ module pass_core
 
   soft_demapper u_soft_demapper (
     .clk          (clk),
+    .rst_n        (rst_n),
     .estimate_i   (estimate_i),
     .estimate_q   (estimate_q),
     .modulation   (demap_modulation),

@@ -77,6 +77,8 @@ module pinite_teq
   logic [BRANCHES-1:0] lane_reset_n;
   logic [BRANCHES-1:0] lane_reset_core_n;
   logic                reg_reset_n;
+  logic                reg_acknowledge_reset_in_n;
+  logic                reg_acknowledge_reset_n;
 
   // Lane inputs as arrays
   logic [BRANCHES-1:0]        lane_valid;
@@ -196,6 +198,16 @@ module pinite_teq
     .rst_n      (reg_rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (reg_reset_n)
+  );
+
+  // Clear the register side's copy of the core acknowledge on either reset
+  assign reg_acknowledge_reset_in_n = reg_rst_n & core_rst_n;
+
+  reset_sync u_reg_acknowledge_reset_sync (
+    .clk        (reg_clock),
+    .rst_n      (reg_acknowledge_reset_in_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (reg_acknowledge_reset_n)
   );
 
   // Select the lane clocks
@@ -589,20 +601,21 @@ module pinite_teq
 
   // Register port and register file
   register_port u_register_port (
-    .clk            (reg_clock),
-    .rst_n          (reg_reset_n),
-    .reg_req        (reg_req),
-    .reg_write      (reg_write),
-    .reg_addr       (reg_addr),
-    .reg_wdata      (reg_wdata),
-    .reg_ack        (reg_ack),
-    .reg_rdata      (reg_rdata),
-    .request        (reg_request),
-    .hold_write     (reg_hold_write),
-    .hold_address   (reg_hold_address),
-    .hold_data      (reg_hold_data),
-    .acknowledge    (reg_acknowledge),
-    .core_read_data (reg_read_data)
+    .clk               (reg_clock),
+    .rst_n             (reg_reset_n),
+    .acknowledge_rst_n (reg_acknowledge_reset_n),
+    .reg_req           (reg_req),
+    .reg_write         (reg_write),
+    .reg_addr          (reg_addr),
+    .reg_wdata         (reg_wdata),
+    .reg_ack           (reg_ack),
+    .reg_rdata         (reg_rdata),
+    .request           (reg_request),
+    .hold_write        (reg_hold_write),
+    .hold_address      (reg_hold_address),
+    .hold_data         (reg_hold_data),
+    .acknowledge       (reg_acknowledge),
+    .core_read_data    (reg_read_data)
   );
 
   register_file u_register_file (

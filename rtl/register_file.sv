@@ -138,16 +138,22 @@ module register_file
 
   assign lane_high_water_clear = clear_lane;
 
-  // Perform each access once and hold the result for the port
+  // Perform each access once and hold the result for the port. The read
+  // data has no reset: it changes only on an access, before the acknowledge
+  // rises, so a core reset never changes it while the port can load it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
-      read_data <= '0;
     end else if (access) begin
       acknowledge <= 1'b1;
-      read_data <= hold_write ? 32'd0 : read_value;
     end else if (!request_sync) begin
       acknowledge <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (access) begin
+      read_data <= hold_write ? 32'd0 : read_value;
     end
   end
 

@@ -3,6 +3,7 @@
 module register_port (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        acknowledge_rst_n,
 
   // Host handshake
   input  logic        reg_req,
@@ -34,11 +35,14 @@ module register_port (
     end
   end
 
+  // The core's acknowledge is synchronized under a reset that a core reset
+  // asserts too, so an acknowledge already in flight when the core resets
+  // never raises reg_ack, and a request still high is performed afterwards.
   sync_2ff #(
     .WIDTH (1)
   ) u_acknowledge_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (acknowledge_rst_n),
     .d     (acknowledge),
     .q     (acknowledge_sync)
   );
@@ -47,13 +51,12 @@ module register_port (
   // can still be high after a reset of this side alone.
   assign start = request_in && !request && !reg_ack && !acknowledge_sync;
 
-  // Hold the access for the core
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      hold_write <= 1'b0;
-      hold_address <= '0;
-      hold_data <= '0;
-    end else if (start) begin
+  // Hold the access for the core. These flops have no reset: they change
+  // only on a start, when the core has seen the request low and dropped its
+  // acknowledge, so a register reset never changes them while the core can
+  // decode them.
+  always_ff @(posedge clk) begin
+    if (start) begin
       hold_write <= reg_write;
       hold_address <= reg_addr;
       hold_data <= reg_wdata;

@@ -2,6 +2,7 @@
 
 module soft_demapper (
   input  logic                clk,
+  input  logic                rst_n,
 
   // Normalized symbol estimate (edge 6)
   input  logic signed [15:0]  estimate_i,
@@ -45,9 +46,14 @@ module soft_demapper (
     end
   end
 
-  // Drive the output register, zero between passes (edge 8)
-  always_ff @(posedge clk) begin
-    llr_data <= word_valid ? llr_bytes : '0;
+  // Drive the output register, zero between passes (edge 8) and from the
+  // core reset on, like the qualifiers beside it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      llr_data <= '0;
+    end else begin
+      llr_data <= word_valid ? llr_bytes : '0;
+    end
   end
 
   function automatic logic [7:0] saturate_8(input logic signed [24:0] value);

@@ -158,7 +158,7 @@ reason = "FIFO words, read only once the synchronized write pointer shows them"
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_port/hold_write", "u_register_port/hold_address", "u_register_port/hold_data", "u_register_file/read_data"]
-reason = "access and read data held from request to acknowledge, used only after the handshake synchronizer"
+reason = "access and read data, without reset, loaded only while the other side is idle (the access on a start after the core has dropped its acknowledge, the read data on the core's access before its acknowledge rises) and used only after the handshake synchronizer, so neither reset changes them while they are sampled"
 
 [[crossing]]
 scheme = "reset"
