@@ -395,11 +395,12 @@ reach.
    * - ``core_rst_n``
      - 125 ns
      - lane words and a priori words are dropped, register requests are not
-       acknowledged, ``llr_valid`` is low
+       acknowledged, every ``llr_*`` output is 0
    * - ``laneN_rst_n``
      - 125 ns
      - the other branches, the register port and the decoder links go on,
-       and the blocks that branch N has not completed are discarded
+       and the blocks that branch N has not completed when the reset asserts
+       are discarded
    * - ``reg_rst_n``
      - 60 ns
      - ``reg_ack`` is low and requests are ignored, but the core finishes an

@@ -170,7 +170,7 @@ and raising ``reg_req``. Hold them until ``reg_ack`` rises, then lower
 ``reg_req``. ``reg_ack`` falls after ``reg_req`` has fallen, and a new request
 can then start. ``reg_rdata`` is valid while ``reg_ack`` is high, is zero
 after a write, and returns to zero when ``reg_ack`` falls. The core performs
-each access exactly once, in one core cycle.
+each access once, in one core cycle.
 
 The request and the acknowledge each cross in a two-flop synchronizer.
 ``reg_ack`` falls only after the core has dropped its own acknowledge, and a
@@ -181,7 +181,9 @@ access that the reset cut. A request raised then waits until that
 acknowledge has dropped.
 
 While ``core_rst_n`` is low no request is acknowledged. A request that is
-still high when the core reset ends is performed after it. While
+still high when the core reset ends is performed after it, again if the core
+performed it before the reset, and a ``reg_ack`` that was already high stays
+high throughout. While
 ``reg_rst_n`` is low, ``reg_ack`` is low and requests are ignored.
 
 Registers

@@ -109,8 +109,10 @@ lane".
        passing the reset port straight through while ``test_mode`` is 1
 
 The core reset has a reset synchronizer in the core and one in each lane
-domain. Each lane reset has one in its lane domain and one in the core, and
-``reg_rst_n`` has one in the register domain.
+domain. Each lane reset has one in its lane domain and one in the core.
+``reg_rst_n`` has one in the register domain, and a second one there, which
+the core reset asserts too, clears the register port's synchronizer of the
+core acknowledge.
 
 Memories
 --------
@@ -432,7 +434,7 @@ A fallback pass therefore starts exactly 263 cycles after its earliest start.
 A block that is ready in the cycle of that decision takes the turn slot
 instead, because rule 2 comes first. ``WAIT_CYCLES`` counts every cycle in which a pass may
 start and none is chosen, also while both slots are free, so it counts from
-the core reset on.
+the first ``clk_core`` edge after the core leaves reset.
 
 A block is released when its count of passes done is at least the iterations
 copied at its first pass. Iterations are 2 or 3, so every block is fitted at
@@ -532,9 +534,10 @@ branches. A block's mask is fixed when the block opens and stays with it until
 release, so a later change never alters a block that is filling or iterating.
 
 Each branch counts the words written on it since its last marker, and the
-count stops at 256. A marker is symbol 0 of its branch, and the word written
-``n`` words after it is symbol ``n``. Marker spacings below are this count,
-not a difference of ring addresses.
+count stops once it passes 256, so a spacing above 256, as after a missing
+marker, is a framing error too. A marker is symbol 0 of its branch, and the
+word written ``n`` words after it is symbol ``n``. Marker spacings below are
+this count, not a difference of ring addresses.
 
 While the requested mask is empty no block opens. Otherwise a block opens
 at a marker on any branch in the applied or the requested mask,
@@ -545,12 +548,20 @@ several such branches write a marker in the same cycle, the lowest of them is
 mask only and not in the block's mask.
 
 The markers of the other branches in the mask must arrive no later than the
-symbol that ``f`` writes 32 symbols after its marker (its 33rd word). A
-marker written in the same cycle as that symbol is on time, and the window
-closes with it. ``STATUS[7]`` is high from the opening marker until then. If
-a marker is missing when the window closes, the block is discarded and
-counted as a deskew error. While ``f`` writes no words the window stays open,
-and a reset of lane ``f`` discards the open block.
+symbol that ``f`` writes 32 symbols after its marker (its 33rd word). A marker
+written in the same cycle as that symbol is on time, and the window closes
+with it. ``STATUS[7]`` is high from the opening marker until then. If a marker
+is missing when the window closes, the block is discarded and counted as a
+deskew error. While ``f`` writes no words the window stays open, and a reset
+of lane ``f`` discards the open block. At the lane ports, a marker sampled
+more than the crossing spread of 30.3 ns before the edge on which the lane of
+``f`` samples its symbol 32 is on time, one sampled more than one ``clk_core``
+period plus that spread (43.6 ns) after that edge is late, and in between the
+outcome is free. The spread adds up what can differ between two lanes from the
+``laneN_clk`` port to the cycle in which the assembler handles the word: 3.0
+ns of lane clock insertion, 13.333 ns from a Gray pointer's launch flop to its
+first synchronizer flop, 0.6 ns of ``clk_core`` skew and one ``clk_core``
+period that a ring write can wait.
 
 A marker on any branch whose previous marker lies a distance other than 256
 symbols back is counted as a framing error. So is a second marker on a branch
@@ -558,9 +569,8 @@ that has already delivered its marker to the open block, whatever its
 spacing. This happens when ``f`` stalls while that branch goes on. A second
 marker written in the same cycle as the symbol of ``f`` that closes the
 window counts too, and the block is then discarded instead of closing. A
-framing error discards the blocks that contain that branch and have not
-completed on it. The open block is discarded even when that branch has not
-yet delivered its marker to it.
+framing error discards the open block if that branch is in its mask, and every
+filling block that has not completed on that branch.
 ``FRAMING_ERRORS`` counts every such marker, up to four in one cycle. The
 first marker on a branch after a reset of that lane or of the core has no
 previous marker and is not checked.
@@ -596,11 +606,13 @@ of every filling block whose mask contains the branch. A match marks the
 block as overwritten. Writes are compared up to the cycle before the one in
 which the block becomes ready. A marked block that becomes ready and is kept
 goes on to the engine with its damaged samples and counts one ring overflow.
-A marked block that is dropped or discarded is counted only as that drop or
-discard.
+A marked block that is dropped or discarded instead of being kept is counted
+only as that drop or discard. A marked block that is kept and later dropped
+counts one ring overflow for each.
 
 A reset of lane ``N`` discards the open block if ``N`` is in its mask or is its
-``f``, and every filling block that has not completed on branch ``N``. Blocks
+``f``, and every filling block that has not completed on branch ``N``, once,
+in the first core cycle of the synchronized lane reset. Blocks
 discarded by a lane reset are counted neither as deskew nor as framing
 errors.
 
@@ -717,8 +729,9 @@ and release on ``clk_core`` edges.
      - Meanwhile
      - Minimum length
    * - ``core_rst_n``
-     - the core domain, and through a synchronizer in each lane domain the
-       write side of every elastic buffer
+     - the core domain, through a synchronizer in each lane domain the write
+       side of every elastic buffer, and through one in the register domain
+       the register port's synchronizer of the core acknowledge
      - lane words are dropped, register requests are not acknowledged, a
        priori words are dropped
      - 125 ns
@@ -727,7 +740,7 @@ and release on ``clk_core`` edges.
        read side of its buffer and branch N's marker state
      - the other branches go on; blocks already ready or in a slot finish
        normally with their stored samples; the blocks that branch N has not
-       completed are discarded
+       completed when the reset asserts are discarded
      - 125 ns
    * - ``reg_rst_n``
      - the register port's handshake side
@@ -745,16 +758,17 @@ Core reset
 
 The core reset empties both slots and the ready block, clears the ring write
 pointers, the marker state of every branch and the channel-state valid flags,
-and returns every register to its reset value. No pass runs, so ``llr_valid``
-is low. In each lane domain the core reset is synchronized and holds the write
-side of the elastic buffer clear, so the lane's words are dropped. A priori
-words are dropped too. The register domain is not reset, but its requests
-wait for the core. After the release every branch counts as unaligned until
-its first marker.
+and returns every register to its reset value. No pass runs, so every
+``llr_*`` output is 0. In each lane domain the core reset is synchronized and
+holds the write side of the elastic buffer clear, so the lane's words are
+dropped. A priori words are dropped too. In the register domain the core reset
+clears only the synchronizer of the core acknowledge, and requests wait for
+the core. After the release every branch counts as unaligned until its first
+marker.
 
 The core leaves reset on the second ``clk_core`` edge after ``core_rst_n``
 rises. An a priori word sampled on either of these two edges is dropped and
-not counted in ``APR_ERRORS``.
+not counted in ``APR_ERRORS``, and its ``apr_first`` does not count as seen.
 
 The core reset asserts asynchronously on both sides of every elastic buffer,
 so it works while ``clk_core`` is stopped. When it is released with
@@ -770,18 +784,21 @@ Lane reset
 A lane reset stops lane N from writing and, through the synchronizer in the
 core, clears the read side of its elastic buffer and the marker state of
 branch N. It also clears the ring writer's holding register and its word
-reports, including the copy in the block assembler, so a word in flight to
-the ring or to the assembler is lost. The ring write pointer
-``wp_b`` and the stored samples are kept, so blocks that are already ready or
-in a slot finish with their passes. Only the blocks that branch N has not
-completed are discarded (see `Block assembler`_), without a count. The other
-branches, the register port and the decoder links go on.
+reports, including the copy in the block assembler, so a word in flight to the
+ring or to the assembler is lost. The ring write pointer ``wp_b`` and the
+stored samples are kept, so blocks that are already ready or in a slot finish
+with their passes. Only the blocks that branch N has not completed when the
+reset asserts are discarded (see `Block assembler`_), without a count. The
+other branches, the register port and the decoder links go on.
 
-While the lane stays in reset, branch N delivers no marker, so every block
-that includes it ends as a deskew error. You can keep the output going by
+While the lane stays in reset, branch N delivers no marker. A block that
+includes it and opens meanwhile waits for that marker and ends as a deskew
+error if none arrives in its window. You can keep the output going by
 clearing branch N in ``BRANCH_ENABLE``. The new mask takes effect at the next
-marker on any branch of the old or the new mask. After the release branch N
-is unaligned until its next marker.
+marker on any branch of the old or the new mask. Lane N leaves reset on the
+second ``laneN_clk`` edge after ``laneN_rst_n`` and ``core_rst_n`` are both
+high, and a word sampled on either of those two edges is dropped. After the
+release branch N is unaligned until its next marker.
 
 Register reset
 ~~~~~~~~~~~~~~
