@@ -24,6 +24,7 @@ module register_port (
 
   logic request_in;
   logic acknowledge_sync;
+  logic core_cut;
   logic start;
 
   // Register the request
@@ -46,6 +47,18 @@ module register_port (
     .d     (acknowledge),
     .q     (acknowledge_sync)
   );
+
+  // Mark a request that a core reset cut. The core performs it again after
+  // the reset, so the request is kept high until that acknowledge arrives;
+  // dropping it earlier could let a new access start while the core still
+  // acknowledges the old one.
+  always_ff @(posedge clk or negedge acknowledge_rst_n) begin
+    if (!acknowledge_rst_n) begin
+      core_cut <= 1'b1;
+    end else if (acknowledge_sync || !request) begin
+      core_cut <= 1'b0;
+    end
+  end
 
   // Start only once the core has dropped the previous acknowledge, which
   // can still be high after a reset of this side alone.
@@ -74,7 +87,7 @@ module register_port (
     end else if (request && !reg_ack && acknowledge_sync) begin
       reg_ack <= 1'b1;
       reg_rdata <= core_read_data;
-    end else if (request && reg_ack && !request_in) begin
+    end else if (request && reg_ack && !request_in && !core_cut) begin
       request <= 1'b0;
     end else if (!request && reg_ack && !acknowledge_sync) begin
       reg_ack <= 1'b0;
