@@ -19,7 +19,10 @@ ECO_FUNCTIONAL = $(CURDIR)/$(ECO_WORK)/5_4_eco_func
 ECO_OUTPUT = $(CURDIR)/$(ECO_WORK)/5_4_eco
 ECO_PREROUTE = $(CURDIR)/$(ECO_WORK)/5_4_eco_preroute.odb
 ECO_ROUNDS ?= 2
-ECO_CLOCK_WINDOW ?= 0.62
+# The clock report takes each sink midway between its early and late arrival, so a late window w is
+# about w / 1.05 there under the 5% derate, and the ECO's own routing widened run r12's by 0.02 to
+# 0.05 ns (late window 0.617 ns, final skew 0.636 ns). 0.52 ns aims at about 0.55 ns of the 0.6 ns.
+ECO_CLOCK_WINDOW ?= 0.52
 ECO_STATE = $(RESULTS)/5_4_eco.state
 ECO_FILES = flow/eco.mk flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/eco_free_pin.tcl \
   flow/scripts/pre_global_route.tcl flow/scripts/conb_padding.tcl flow/constraints/pinite_teq_func.sdc \
