@@ -19,7 +19,7 @@ NUM_CORES ?= 8
 REPORT_THREADS ?= $(NUM_CORES)
 
 .PHONY: views synth floorplan place ci-place cts shift-hold grt shift-hold-grt route gds flow layout-picture report-place pin-order check-floorplan early \
-  signoff ci synth-taps clean-flow
+  signoff ci formal synth-taps clean-flow
 
 # Run-time macro views
 views: build/flow/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef
@@ -143,17 +143,31 @@ synth-taps:
 	  $(MAKE) synth FLOW_VARIANT=taps$$taps PINITE_PACKAGE=$(CURDIR)/build/flow/taps$$taps/pinite_teq_pkg.sv || exit 1; \
 	done
 
-# Continuous integration: the sign-off subset beside the flow through global placement, then the
-# early check and the floorplan check on the placed database
+# Formal checks of the channel-state access and the register crossing, each in its own work folder
+formal:
+	@mkdir -p build/formal
+	@for name in channel_state_access register_crossing; do \
+	  echo "formal: $$name"; \
+	  rm -rf build/formal/$$name; \
+	  ( cd formal && sby -d $(CURDIR)/build/formal/$$name -f $$name.sby > $(CURDIR)/build/formal/$$name.log 2>&1 ); \
+	  grep -q "DONE (PASS, rc=0)" build/formal/$$name.log || { tail -n 5 build/formal/$$name.log; echo "formal: FAIL: $$name"; exit 1; }; \
+	  echo "formal: $$name PASS"; \
+	done
+
+# Continuous integration: the sign-off subset and the formal checks beside the flow through global
+# placement, then the early check and the floorplan check on the placed database
 CI_FUNCTION_THREADS ?= 7
 ci:
 	@mkdir -p build
 	@( $(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_THREADS) \
-	    --out build/signoff-ci-function > build/ci-function.log 2>&1; echo $$? > build/ci-function.rc ) & \
+	    --out build/signoff-ci-function > build/ci-function.log 2>&1; echo $$? > build/ci-function.rc; \
+	    $(MAKE) --no-print-directory formal > build/ci-formal.log 2>&1; echo $$? > build/ci-formal.rc ) & \
 	$(MAKE) --no-print-directory ci-place; place=$$?; \
 	wait; \
 	echo "ci: sign-off subset"; tail -n 40 build/ci-function.log; \
 	test "$$(cat build/ci-function.rc)" = 0 || { echo "ci: FAIL: sign-off subset"; exit 1; }; \
+	echo "ci: formal checks"; cat build/ci-formal.log; \
+	test "$$(cat build/ci-formal.rc)" = 0 || { echo "ci: FAIL: formal checks"; exit 1; }; \
 	test $$place = 0 || { echo "ci: FAIL: flow through global placement"; exit 1; }
 	$(SIGNOFF) run $(CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff-ci-early
 	$(OPENROAD) -exit -no_init -threads 8 -python scripts/check_floorplan.py $(RESULTS)/3_3_place_gp.odb

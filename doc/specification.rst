@@ -112,7 +112,7 @@ The core reset has a reset synchronizer in the core and one in each lane
 domain. Each lane reset has one in its lane domain and one in the core.
 ``reg_rst_n`` has one in the register domain, and a second one there, which
 the core reset asserts too, clears the register port's synchronizer of the
-core acknowledge.
+core acknowledge and marks the access under way as cut.
 
 Memories
 --------
@@ -763,8 +763,9 @@ and returns every register to its reset value. No pass runs, so every
 holds the write side of the elastic buffer clear, so the lane's words are
 dropped. A priori words are dropped too. In the register domain the core reset
 clears only the synchronizer of the core acknowledge, and requests wait for
-the core. After the release every branch counts as unaligned until its first
-marker.
+the core. An access under way is kept until the core has performed it again
+after the release (see the register handshake in ``doc/interface.rst``).
+After the release every branch counts as unaligned until its first marker.
 
 The core leaves reset on the second ``clk_core`` edge after ``core_rst_n``
 rises. An a priori word sampled on either of these two edges is dropped and

@@ -100,15 +100,17 @@ with ``apr_first`` on the first and ``apr_block`` set to the slot.
 When ``core_rst_n`` asserts, the checker drops the pass in progress and the a
 priori stream, fails every pass of the segment that the model requires to be
 complete by then, and moves to the first pass after the reset. ``llr_valid``
-must stay low during the reset.
+must stay low during the reset. At every ``clk_core`` edge at which
+``llr_valid`` is low, between passes and during a core reset, every other
+``llr_*`` output must be 0.
 
 The host performs each register access with the four-phase handshake. In the
 cycle in which it sees ``reg_ack`` high it drops ``reg_req`` and inverts
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` at the same time, which the
 handshake allows, and it raises the next queued request in the first
 ``reg_clk`` cycle after ``reg_ack`` falls. It fails ``reg_ack`` while
-``reg_rst_n`` is low, an acknowledge rising more than four register cycles into a core reset, and nonzero ``reg_rdata`` after a
-write. An access in flight when ``reg_rst_n`` asserts is dropped by the host.
+``reg_rst_n`` is low, ``reg_ack`` rising while ``core_rst_n`` is low, and
+nonzero ``reg_rdata`` after a write. An access in flight when ``reg_rst_n`` asserts is dropped by the host.
 
 At the end of every run the testbench reads ``BLOCKS_DONE``,
 ``PASSES_DONE``, ``FALLBACK_PASSES``, ``DESKEW_ERRORS``, ``FRAMING_ERRORS``
@@ -155,12 +157,14 @@ Runs
      - every LLR including the level bits, the soft mapper for 16-QAM
    * - ``+test=workload``
      - 16-QAM, 14 blocks, every clock at its SDC period, lanes at 41.658 ns
-       (+200 ppm), 32 words of skew
+       (+200 ppm), lane 3's marker 31.1 lane periods after lane 0's (32
+       words of skew)
      - every LLR, then prints ``BLOCK_PERIOD``, ``RING_MIN_SPARE``, each
        lane's high-water fill and overflow count, and fails on any overflow;
        this run gives the activity for power
    * - ``+test=workload_slow``
-     - QPSK, 14 blocks, lanes at 41.675 ns (-200 ppm), 32 words of skew
+     - QPSK, 14 blocks, lanes at 41.675 ns (-200 ppm), lane 3's marker 31.1
+       lane periods after lane 0's (32 words of skew)
      - the same as ``workload``
    * - ``+test=throughput``
      - QPSK, 20 blocks, lanes 2% above 24 MHz
@@ -172,15 +176,24 @@ Runs
        pattern counted from the first pass after the core reset; checks that
        ``WAIT_CYCLES`` and ``FALLBACK_PASSES`` do not change over the window
    * - ``+test=resets``
-     - QPSK, 16 blocks
-     - a core reset alone of 125 ns mid-block, with a write held through it
+     - QPSK, 21 blocks
+     - a core reset of 125 ns that falls 140 cycles after the first
+       ``llr_first``, 5 ns after a rising ``clk_core`` edge, so that every
+       ``llr_*`` output is checked at 0 on the first edge of the reset; a
+       core reset alone of 125 ns mid-block, with a write held through it
        that is performed afterwards and the other registers back at their
        reset values; each lane reset alone of 125 ns while two complete blocks
        iterate (they finish with correct LLRs and the filling block is
        discarded); a register reset alone of 60 ns cutting an access in
        flight; after each reset a register access, an a priori word and a
-       lane word in the first cycle; at the end a core reset asserted and
-       released while ``clk_core`` is stopped, with lane 1 words before,
+       lane word in the first cycle; ``lane2_rst_n`` low from 200 ns before
+       lane 0's marker for 60 lane periods, through the window, so the block
+       ends as a deskew error (``DESKEW_ERRORS`` 1, then cleared by a write),
+       and again from 200 ns before the next block's marker to 8 lane periods
+       after it, so lane 2's marker (13 symbols behind lane 0's) joins the
+       window and the block runs its passes (``DESKEW_ERRORS`` 0, and
+       ``BLOCKS_DONE`` read in an idle gap); at the end a core reset asserted
+       and released while ``clk_core`` is stopped, with lane 1 words before,
        during and after it, after which lane 1's buffer must show a
        high-water fill of exactly 8
    * - ``+test=reset_sweep``
@@ -199,7 +212,13 @@ Runs
        ``APR_ERRORS`` inside a flood of dropped words, every counter cleared
        by a write, and at the end 64 words on lane 2 at 10 ns, faster than
        the core drains them, which must count at least one overflow in
-       ``LANE_2`` before a write clears it
+       ``LANE_2`` before a write clears it; after that a write to
+       ``NOISE_SCALE`` and a read of it, each cut by a 125 ns core reset that
+       falls 20.5 to 139.5 ns after the ``reg_clk`` edge on which ``reg_req``
+       rose, in 1 ns steps (120 offsets each), with no ``reg_ack`` while
+       ``core_rst_n`` is low, the write in effect after the reset, and the
+       read returning the value written before the reset if ``reg_ack`` rose
+       before it and 128 otherwise
    * - ``+test=stop``
      - QPSK, 31 blocks
      - DR-1: the lanes stop mid-stream and every block's last pass comes out;
@@ -236,6 +255,13 @@ Runs
      - DR-4: LLR signs stay right across the ramp (the generator requires at
        most 5% wrong bits in every last pass after block 0), and iterations
        written as 4 and 1 run as 3 and 2
+
+Four shorter runs repeat single cases of ``resets`` and ``registers`` and
+are not in the sign-off list: ``llr_reset`` (the core reset in the first
+pass), ``lane_reset_join`` and ``lane_reset_window`` (the two lane 2 resets,
+with every lane on one clock and lane 2's marker 20 lane periods after the
+others) and ``ack_reset`` (the register accesses cut by a core reset). You
+run them by hand with ``+test=NAME`` when you need one case alone.
 
 Review findings
 ---------------
@@ -275,6 +301,11 @@ reading.
   synchronizer still holds the core in reset then.
 - A block discarded by a lane reset is counted neither as a deskew nor as a
   framing error.
+- A register access that a core reset cuts while ``reg_req`` is high is in
+  effect after the reset, also when ``reg_ack`` had already risen and the
+  host drops ``reg_req`` during the reset. The register port keeps its
+  request until the core acknowledges the repeated access, so ``reg_ack``
+  stays high through the reset and the written value holds afterwards.
 - Bits of a register outside its fields are not compared.
 - ``FLOOR_ENERGY`` is never 0 in the vectors, because the reciprocal of an
   energy below 32 is not defined.
@@ -310,12 +341,14 @@ Mutants
 -------
 
 The ``mutants`` check of ``signoff`` draws 30 mutants over all modules and 20
-in control logic, and needs 26 and 14 of them caught. Run with the sources of ``4ae21d2``
-(``signoff run signoff/pinite_teq.toml --only
-lock,design,bench,coverage,mutants``), the runs catch 28 of the 30, with two
-of the first draw replaced as proved equivalent, and 18 of the 20. The same
-run reaches 99.1% of the lines (1,094 of 1,104) and 97.4% of the branches
-(443 of 455).
+in control logic, and needs 26 and 14 of them caught. Run on the RTL of
+``9f7875b`` (``signoff run signoff/pinite_teq.toml --only
+design,bench,coverage,mutants``), the runs catch 28 of the 30, with two
+of the first draw replaced as proved equivalent, and 19 of the 20. The
+survivors are the channel-state macro's ``clk0`` inverted, the test input of
+branch 2's clock gate stuck at 1 and ``!reg_ack`` stuck at 1 in the register
+port's start condition, all three in the table below. The same run reaches
+99.1% of the lines (1,118 of 1,128) and 97.4% of the branches (455 of 467).
 
 The whole sign-off of run grid1 left six mutants alive, and a first function
 run on ``78e3dee`` one more. The table gives what now answers each of them.
@@ -344,8 +377,7 @@ run on ``78e3dee`` one more. The table gives what now answers each of them.
        (``abc pdr``, passes in about 90 s). The ``smtbmc`` engine with z3
        leaves the property undecided at an induction depth of 40, so only the
        ``abc pdr`` result is claimed. The same harness with a false property
-       (no write ever) fails at step 82. Run it from ``formal/`` with
-       ``sby -f channel_state_access.sby``.
+       (no write ever) fails at step 82. ``make formal`` runs it.
    * - clock gate of branch 2, test input (``SCE``) stuck at 1
      - stands on reasoning alone and is still open. The gate then stays open,
        so branch 2 is clocked in the cycles in which its enable is low. The
@@ -389,6 +421,36 @@ run on ``78e3dee`` one more. The table gives what now answers each of them.
        saturates both ways. Branch 0 is the only branch of the first four
        blocks, so its clamp alone decides the LLRs, and the mutant fails at
        pass 2 of block 0.
+
+Register crossing check
+-----------------------
+
+``formal/register_crossing.sby`` checks the handshake between the register
+port and the register file under both resets. The harness
+``formal/register_crossing.sv`` wires ``register_port``, ``register_file``
+and the three reset synchronizers as ``pinite_teq`` does, with
+``test_mode`` at 0 and every other input free. ``reg_clk`` and ``clk_core``
+are free inputs of a multiclock model, held to the ratio of their periods:
+every ``reg_clk`` period holds one or two ``clk_core`` edges and every two
+periods hold three. ``reg_rst_n`` and ``core_rst_n`` are free, start
+asserted and are held for their minimum lengths (three ``reg_clk`` edges,
+nine ``clk_core`` and six ``reg_clk`` edges). It asserts that
+``hold_write``, ``hold_address`` and ``hold_data`` do not change while the
+core's synchronized request is high, and that the register file's
+``read_data`` does not change while the register side's acknowledge
+synchronizer is high or was high in the step before. It passes with
+``abc pdr`` in about 10 s. On a register port that lets ``reg_ack`` fall
+after a core reset before the core has acknowledged the repeated access, it
+fails on the ``read_data`` assertion (``runs/rtl_resets_crossings.rst``).
+
+``make formal`` runs this check and the channel-state check above, each in
+its own folder under ``build/formal``, and fails unless both pass. CI runs
+it.
+
+The testbench does not drive that case exactly, because its host drops
+``reg_req`` as soon as it sees ``reg_ack``. The sweep at the end of
+``registers`` drives the case next to it, a core reset that falls up to
+19 ns after ``reg_ack`` rises, with the write in effect after the reset.
 
 Known weaknesses
 ----------------
@@ -480,4 +542,8 @@ checked, because the model does not follow the ring contents after they are
 written over, so only its qualifiers and the count are. The capture session
 checks only that each lane domain and the register port work on
 ``clk_core``, and the scan shift itself is left to the scan simulation. The
-clock gate mutant above has no assertion or proof.
+clock gate mutant above has no assertion or proof. No run drives a host that
+holds ``reg_req`` through a core reset after ``reg_ack`` has risen, which
+only the register crossing check covers, and that check keeps both clocks
+running, so a register reset while ``clk_core`` is stopped is covered by
+neither.

@@ -49,6 +49,7 @@ OP_NOTE = 18
 OP_LANE_BURST = 19
 OP_CORE_CLOCK = 20
 OP_LANE_EXPECT = 21
+OP_ACK_RESET = 22
 
 AFTER_DRAIN = 0xFFFFFFFF
 AT_RECORD = 0x80000000
@@ -102,6 +103,7 @@ class Scenario:
         self.position = 0
         self.checks = []
         self.tail = []
+        self.count_reads = []
 
     # Stream building
 
@@ -126,6 +128,9 @@ class Scenario:
 
     def lane_time_ps(self, lane, index):
         return self.lane_start_ps + self.phases_ps[lane] + index * self.lane_ps
+
+    def lane0_at(self, cycle):
+        return math.ceil((cycle * CORE_PS - self.lane_start_ps - self.phases_ps[0]) / self.lane_ps)
 
     def core_cycle(self, time_ps):
         return time_ps / CORE_PS
@@ -153,6 +158,23 @@ class Scenario:
 
     def read(self, trigger, address, expect, mask=0xFFFFFFFF):
         self.act(trigger, OP_READ, mask, address, expect)
+
+    def count_read(self, trigger, name):
+        # the expected count is taken from the schedule in build()
+        self.read(trigger, COUNTERS[name], 0, 0xFFFF)
+        self.count_reads.append((len(self.actions) - 1, name, self.index_cycle(trigger)))
+
+    def fill_count_reads(self):
+        for position, name, cycle in self.count_reads:
+            segment = sum(1 for start, _ in self.resets if start < cycle)
+            passes = [p for p in self.passes if p.segment == segment]
+            ends = [p.start + 8 + 256 for p in passes]
+            if any(abs(end - cycle) < MARGIN for end in ends):
+                raise SystemExit(f"{self.name}: {name} read at cycle {cycle:.0f} races a pass end")
+            done = [p for p, end in zip(passes, ends) if end < cycle]
+            value = sum(1 for p in done if p.last) if name == "BLOCKS_DONE" else len(done)
+            trigger, op, mask, address, _ = self.actions[position]
+            self.actions[position] = (trigger, op, mask, address, value)
 
     def reset(self, trigger, mask, length_ps=125000, delay_ps=0, during=(), read_after=(0x00, 0x50544551),
               apriori_after=True):
@@ -295,6 +317,7 @@ class Scenario:
         self.passes = passes
         self.dropped = dropped_low
         self.compute()
+        self.fill_count_reads()
         if getattr(self, "build_window", False):
             build_throughput(self)
         if getattr(self, "finish", None):
@@ -487,7 +510,13 @@ def build_throughput(s):
 
 def scenario_resets():
     s = Scenario("resets", 16, skews=(0, 6, 13, 20), watchdog_us=700)
-    s.write(0, 0x04, 90)
+
+    # core reset cutting the first pass of a lone block
+    s.gap(16)
+    s.block(0)
+    released = cut_first_pass(s)
+    s.gap(200)
+    s.write(s.lane0_at(released + 45 + 40), 0x04, 90)
     blocks = []
     for k in range(16):
         discard = "lane" if k in (5, 7, 9, 11) else None
@@ -512,7 +541,26 @@ def scenario_resets():
     s.act(0, OP_APR_LONE, 1, 1)
     s.read(0, 0x00, 0x50544551)
     s.read(0, 0x05, 200, 0xFF)
-    s.end_checks()
+
+    # lane 2 held in reset through the window of a block, then in reset as
+    # the next block opens and released before its marker
+    s.gap(40)
+    missed = s.block(0, discard="DESKEW_ERRORS")
+    s.block(0)
+    hold_lane_reset(s, missed, 2, 60)
+    s.read(s.lane0_index(missed, 120), COUNTERS["DESKEW_ERRORS"], 1, 0xFFFF)
+    s.write(s.lane0_index(missed, 200), COUNTERS["DESKEW_ERRORS"], 0)
+    s.gap(40)
+    joined = s.block(0)
+    following = s.block(0)
+    hold_lane_reset(s, joined, 2, 8)
+    s.read(s.lane0_index(joined, 120), COUNTERS["DESKEW_ERRORS"], 0, 0xFFFF)
+    s.gap(700)
+    s.count_read(s.lane0_index(following, 256 + 650), "BLOCKS_DONE")
+
+    # the count was cleared after the first of the two blocks
+    s.read(AFTER_DRAIN, COUNTERS["DESKEW_ERRORS"], 0, 0xFFFF)
+    s.end_checks(skip=("DESKEW_ERRORS",))
 
     # core reset asserted and released while clk_core is stopped, with lane 1
     # words before, during and after it; a first core reset clears the read
@@ -643,6 +691,9 @@ def scenario_registers():
     # overflows; then the count is cleared by a write
     s.tail += [(OP_SYNC,), (OP_NOTE, 310), (OP_LANE_BURST, 2, 64, 10000), (OP_DELAY, 0, 0, 2000000),
                (OP_LANE_EXPECT, 2, 1, 0), (OP_WRITE, 0, 0x32, 0x1), (OP_READ, 0xFFF, 0x32, 0)]
+
+    # accesses cut by a core reset, after the last pass
+    s.tail += [(OP_NOTE, 320)] + ack_reset_sweep()
     return s
 
 
@@ -768,11 +819,93 @@ def scenario_phase():
     return s
 
 
+def cut_first_pass(s):
+    # Cut the first pass 140 cycles after its llr_first, 5 ns after a rising
+    # clk_core edge. The model needs the reset more than 80 + 42 cycles after
+    # its earliest pass start, so that both latencies keep the cut pass.
+    s.build_schedule_only()
+    start = s.passes[0].start + 8 + 140
+    s.act(AT_RECORD | 0, OP_NOTE, 700)
+    s.act(0, OP_DELAY, 0, 0, 140 * CORE_PS + 5000)
+    s.act(0, OP_ASSERT, RESET_CORE)
+    s.act(0, OP_DELAY, 0, 0, 125000)
+    s.act(0, OP_RELEASE, RESET_CORE)
+    s.read(0, 0x00, 0x50544551)
+    s.resets.append((start, start + 125000 / CORE_PS))
+    return start + 125000 / CORE_PS
+
+
+def hold_lane_reset(s, block, lane, low_periods):
+    # Assert the lane reset 200 ns before lane 0's marker of the block and
+    # release it the given number of lane 0 periods after that marker
+    marker = s.lane0_index(block, 0)
+    s.act(marker - 5, OP_NOTE, 710 + low_periods)
+    s.reset(marker - 5, RESET_LANE[lane], length_ps=200000 + low_periods * s.lane_ps,
+            delay_ps=5 * s.lane_ps - 200000)
+
+
+def ack_reset_sweep():
+    # Cut a write to NOISE_SCALE, then a read of it, by a core reset that
+    # falls 20.5 to 139.5 ns after the reg_clk edge on which reg_req rose, in
+    # 1 ns steps. The range runs past the time at which reg_ack rises, so it
+    # meets every phase of reg_clk against clk_core on both sides of it.
+    actions = []
+    for step in range(120):
+        actions.append((OP_ACK_RESET, 20500 + 1000 * step, (128 << 16) | 0x100 | 0x04, 250 - step))
+    for step in range(120):
+        actions.append((OP_ACK_RESET, 20500 + 1000 * step, (128 << 16) | 0x04, 8 + step))
+    return actions
+
+
+def scenario_llr_reset():
+    s = Scenario("llr_reset", 23, watchdog_us=200)
+    s.gap(16)
+    s.block(0)
+    cut_first_pass(s)
+    s.end_checks(status=0)
+    return s
+
+
+def lane_reset_block(name, seed, low_periods, discard):
+    # lanes 0, 1 and 3 send their markers on one lane edge and lane 2 its
+    # own 20 lane periods later, every lane on one clock
+    s = Scenario(name, seed, skews=(0, 0, 20, 0), phases=(0.0, 0.0, 0.0, 0.0), watchdog_us=80)
+    s.gap(16)
+    block = s.block(0, discard=discard)
+    hold_lane_reset(s, block, 2, low_periods)
+    return s, block
+
+
+def scenario_lane_reset_join():
+    s, block = lane_reset_block("lane_reset_join", 24, 8, None)
+    after = s.lane0_index(block, 256 + 20 + 500)
+    s.read(after, COUNTERS["DESKEW_ERRORS"], 0, 0xFFFF)
+    s.read(after, COUNTERS["BLOCKS_DONE"], 1)
+    s.end_checks()
+    return s
+
+
+def scenario_lane_reset_window():
+    s, block = lane_reset_block("lane_reset_window", 25, 60, "DESKEW_ERRORS")
+    s.block(0)
+    s.end_checks()
+    return s
+
+
+def scenario_ack_reset():
+    s = Scenario("ack_reset", 26, watchdog_us=400)
+    for action in ack_reset_sweep():
+        s.act(0, *action)
+    s.end_checks(status=0)
+    return s
+
+
 SCENARIOS = [scenario_qpsk, scenario_qam16,
              lambda: scenario_workload("workload", 13, LANE_PS, 1),
              lambda: scenario_workload("workload_slow", 14, 41675, 0),
              scenario_throughput, scenario_resets, scenario_reset_sweep, scenario_registers, scenario_stop,
-             scenario_config, scenario_lanes, scenario_phase]
+             scenario_config, scenario_lanes, scenario_phase, scenario_llr_reset, scenario_lane_reset_join,
+             scenario_lane_reset_window, scenario_ack_reset]
 
 
 def check_signs(s):

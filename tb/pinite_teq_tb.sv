@@ -24,6 +24,7 @@ module pinite_teq_tb;
   localparam int OP_LANE_BURST = 19;
   localparam int OP_CORE_CLOCK = 20;
   localparam int OP_LANE_EXPECT = 21;
+  localparam int OP_ACK_RESET = 22;
 
   localparam logic [31:0] AFTER_DRAIN = 32'hFFFF_FFFF;
   localparam int SCRIPT_WORDS = 8192;
@@ -425,6 +426,19 @@ module pinite_teq_tb;
   int word_index = 0;
   int pass_errors = 0;
   bit core_in_reset = 1;
+  int idle_errors = 0;
+
+  // Every llr_* output is 0 while no pass runs, in a core reset too
+  task automatic check_idle_outputs(input string where);
+    if (llr_first === 1'b0 && llr_block === 1'b0 && llr_pass === 2'd0 && llr_last_pass === 1'b0 &&
+        llr_data === 32'b0)
+      return;
+    errors++;
+    if (idle_errors < 10)
+      $display("ERROR %0t ps [%s] llr_valid low %s with llr_first %b llr_block %b llr_pass %0d llr_last_pass %b llr_data %08h",
+               $time, test_name, where, llr_first, llr_block, llr_pass, llr_last_pass, llr_data);
+    idle_errors++;
+  endtask
 
   always @(posedge clk_core) begin
     if (!core_rst_n) begin
@@ -451,6 +465,8 @@ module pinite_teq_tb;
       end
       if (llr_valid === 1'b1 && core_released == 0 && cycle > 0)
         fail("llr_valid high during the core reset");
+      else if (cycle > 0)
+        check_idle_outputs("in the core reset");
     end else begin
       core_in_reset = 0;
       check_llr();
@@ -467,6 +483,7 @@ module pinite_teq_tb;
         in_pass = 0;
         current++;
       end
+      check_idle_outputs("between passes");
       return;
     end
     if (llr_first === 1'b1) begin
@@ -738,14 +755,13 @@ module pinite_teq_tb;
   endtask
 
   // Register monitors
-  logic ack_previous = 0;
-  int core_reset_reg_cycles = 0;
   always @(posedge reg_clk) begin
-    core_reset_reg_cycles <= core_rst_n ? 0 : core_reset_reg_cycles + 1;
     if (!reg_rst_n && reg_ack === 1'b1) fail("reg_ack high while reg_rst_n is low");
-    if (reg_ack === 1'b1 && !ack_previous && !core_rst_n && core_reset_reg_cycles > 4)
-      fail("register request acknowledged during the core reset");
-    ack_previous <= (reg_ack === 1'b1);
+  end
+
+  always @(posedge reg_ack) begin
+    if (core_rst_n === 1'b0)
+      fail($sformatf("reg_ack rises while core_rst_n is low, reg_rdata %08h", reg_rdata));
   end
 
   always @(negedge reg_rst_n) begin
@@ -885,6 +901,7 @@ module pinite_teq_tb;
           end
         end
         OP_LANE_EXPECT: enqueue(0, 8'h30 + a[7:0], 0, KIND_LANE_EXPECT, b, c);
+        OP_ACK_RESET: run_ack_reset(a, b[8], b[7:0], b[31:16], c);
         default: fail($sformatf("unknown script operation %0d", op));
       endcase
     end
@@ -907,6 +924,62 @@ module pinite_teq_tb;
     while (lone_requests != 0) @(posedge clk_core);
     @(posedge clk_core);
     enqueue(0, 8'h25, 0, KIND_FLOOD, 0, 0);
+  endtask
+
+  // Register access cut by a core reset: the core reset falls a given time
+  // after the reg_clk edge on which reg_req rose and lasts 125 ns. reg_req is
+  // still high when the reset falls, so the core performs the access after
+  // the reset, again if it had already performed it. A write is therefore in
+  // effect after the reset on either side, and a read returns the value
+  // before the reset only if reg_ack was already high.
+  realtime last_reg_edge = 0;
+  always @(posedge reg_clk) last_reg_edge = $realtime;
+
+  task automatic run_ack_reset(input int offset_ps, input bit write, input logic [7:0] address,
+                               input logic [15:0] reset_value, input logic [31:0] data);
+    bit acknowledged;
+    logic [31:0] expected;
+    string side;
+    while (queue.size() != 0 || host_busy) @(posedge reg_clk);
+
+    // Set a known value ahead of a read
+    if (!write) begin
+      enqueue(1, address, data, KIND_NONE, 0, 0);
+      @(posedge reg_clk);
+      while (queue.size() != 0 || host_busy) @(posedge reg_clk);
+    end
+
+    // Start the access and cut it with the core reset
+    enqueue(write, address, data, KIND_NONE, 0, 0);
+    @(posedge reg_req);
+    #(real'(offset_ps) / 1000.0 - ($realtime - last_reg_edge));
+    acknowledged = (reg_ack === 1'b1);
+    if (reg_req !== 1'b1) fail($sformatf("reg_req already low when the core reset falls at +%0d ps", offset_ps));
+    if (acknowledged) side = "before";
+    else side = "after";
+    core_rst_n = 1'b0;
+    #125;
+    core_rst_n = 1'b1;
+    @(posedge reg_clk);
+    while (queue.size() != 0 || host_busy) @(posedge reg_clk);
+
+    // Check the access against the side of the reset that it fell on
+    if (write) begin
+      expected = data;
+      $display("PROGRESS %0t ps write to %s cut at +%0d ps, acknowledged %s the reset", $time,
+               register_name(address), offset_ps, side);
+      enqueue(0, address, 0, KIND_CHECK, expected, 32'hFF);
+      @(posedge reg_clk);
+      while (queue.size() != 0 || host_busy) @(posedge reg_clk);
+    end else begin
+      expected = acknowledged ? data : 32'(reset_value);
+      if ((last_read & 32'hFF) !== (expected & 32'hFF))
+        fail($sformatf("read of %s cut by a core reset %0d ps after the request edge returns %08h, expected %08h",
+                       register_name(address), offset_ps, last_read, expected));
+      else
+        $display("PROGRESS %0t ps read of %s cut at +%0d ps returns %0d (acknowledged %s the reset)", $time,
+                 register_name(address), offset_ps, last_read, side);
+    end
   endtask
 
   // Capture session after the run: every reset asserted around the change
