@@ -27,9 +27,19 @@ written (19:53 UTC)::
 and PASS for design, bench, coverage, mutants, size, structure, crossings,
 antenna, grid, placement, power, macros, parasitics, electrical, corners, ir,
 clocks, constrained, exceptions, sdc and routing (``lock`` and ``frozen`` not
-applicable). DRC, goals and record were still running, and the own checks and
+applicable). It then ended::
+
+    PASS  drc          3 of 3 items passed, 3727 s
+    FAIL  record       18 of 20 items passed, 0 s
+            fail excepted_endpoints: 1267, recorded as 1263 (within 0.02)
+            fail power_mw: 200.47, recorded as 193.23 (within 3.86)
+    SIGNOFF FAIL pinite_teq (not signed off): 28 passed; failed: rtl, record; not applicable: lock, frozen, levels, faults
+
+``record`` compares with ``runs/signoff.csv``, which still holds run r11's
+figures. Figures: setup slack +0.264 ns, hold slack +0.017 ns, power
+200.47 mW, cell area 1,166,800 um2, wire length 4.987 m. The own checks and
 ``make handoff``, which ``make signoff`` runs after the sign-off, had not
-started. Their results are not part of this record.
+finished when this record was written, so their results are not part of it.
 
 Figures
 -------
@@ -42,13 +52,13 @@ Figures
      - r13 (``08ba44e``)
    * - func setup slack, ``ss_100C_1v60`` (sign-off)
      - +0.124 ns
-     - slack check passes (42 of 42); figure not read
+     - +0.264 ns
    * - func setup slack before the ECO (ECO report)
      - -0.046 ns (2 endpoints)
      - +0.154 ns
    * - hold slack, ``ff_n40C_1v95`` (sign-off)
      - +0.014 ns
-     - slack check passes; figure not read
+     - +0.017 ns
    * - hold before the ECO (ECO report, func)
      - not recorded
      - -0.083 ns, 16 endpoints, repaired by the ECO
@@ -63,7 +73,7 @@ Figures
      - not run in this record
    * - power on the workload, ``tt_025C_1v80``
      - 196.3 mW (clock 52.2 mW)
-     - power check passes; figure not read
+     - 200.47 mW
 
 The registers' clock arrives about 0.3 ns later than in r12 over the whole
 range, before and after the trim, so the tree's mean insertion moves up
@@ -156,6 +166,6 @@ From the logs' timestamps, 8 threads, with the checks above beside it:
    * - finish
      - 3
    * - sign-off
-     - more than 55 (DRC still running at 19:53)
+     - 69
    * - own checks and hand-off views
      - not started

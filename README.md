@@ -15,7 +15,7 @@ The committed flow adds spare cells, builds the `clk_core` trunk to taps of abou
 Its latest clean build, run `r13` (`make signoff FLOW_VARIANT=r13 NUM_CORES=8` in a fresh clone of `08ba44e`, `runs/build_r13.rst`), is the layout of the RTL with the four reset and crossing repairs. It is not signed off:
 
 - `signoff` fails on the `rtl` check: 1,559 of 8,236 registers and 4 SRAM inputs without a proved match, with 63 RTL registers and 23 netlist registers without a partner, the figures of run r1's final database. `equiv` (the layout netlist against synthesis), `gatesim` (the bench on the layout netlist), DRC, LVS, antennas and both modes' timing pass. The check passes on the same flow's databases of `5a15b85` and on a synthesis of the repaired RTL without the register-port repair, and fails on databases of the repaired RTL from synthesis on; why it loses these partners was not found, so the item is open (`runs/build_r13.rst`).
-- The other sign-off checks that had reported when this record was written pass: design, bench, coverage, mutants, size, structure, equiv, gatesim, crossings, antenna, grid, placement, power, macros, lvs, parasitics, electrical, slack (42 of 42 items, both modes and all three corners), corners, ir, clocks, constrained, exceptions, sdc and routing. DRC, goals and record had not reported, and the own checks and `make handoff` had not run.
+- The verdict is `SIGNOFF FAIL pinite_teq (not signed off): 28 passed; failed: rtl, record`. `record` fails because `runs/signoff.csv` still holds run r11's figures: power 200.47 mW against 193.23 mW, and 1,267 excepted endpoints against 1,263. DRC, LVS and the rest pass, with func setup +0.264 ns at `ss_100C_1v60` and hold +0.017 ns at `ff_n40C_1v95`. The own checks and `make handoff`, which run after the sign-off, had not finished when this record was written.
 - Before the ECO, functional setup was +0.154 ns at `ss_100C_1v60` (r12: -0.046 ns), with 16 hold misses that the ECO repaired. The registers' `clk_core` arrival was 3.613 to 4.318 ns late, about 0.3 ns later than r12's, and the ECO's register trim, now held to a 0.52 ns window, stepped or added 166 delay cells (to 3.799 to 4.318 ns). The tree's mean insertion is therefore likely above its 3.5 ns ceiling; the clock report was not run on r13 in this record.
 
 Release 1.1 has not been built. The trials behind the tree changes and what they showed are in `runs/clock_tree_trials.rst`.
