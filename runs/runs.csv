@@ -53,4 +53,4 @@ r11 (make signoff in a clean clone),80ebcf3 (fresh clone),make signoff: FAIL (re
 d1 (clock tree trial on r11's placement),80ebcf3 placement; tree of c9407d5 with the balancing goal in the upper third,detailed routing; clock report before the ECO mean 3.453 ns skew 0.612 ns (maximum RC),,,,,,7757115,132185
 d3 (clock tree trial on r11's placement),80ebcf3 placement; tree of c9407d5 with clock wires estimated at 0.267 ohm and 0.179 fF per um,detailed routing; clock report before the ECO mean 3.539 ns skew 0.669 ns (maximum RC),,,,,,7757115,132185
 r12 (make signoff in a clean clone),c9407d5 (fresh clone),make signoff: FAIL (own clock-report skew 0.636 ns); SIGNOFF PASS with record; handoff PASS; 3 h 56 min,0.123972,0,0.014177,0,0,7757115,132185
-r13 (make signoff in a clean clone),08ba44e (fresh clone),SIGNOFF FAIL (rtl 1559 of 8236 registers without a proved match; record against r11 figures); own checks not finished in this record,0.26412,0,0.017495,0,0,7757100,132000
+r13 (make signoff in a clean clone),08ba44e (fresh clone),SIGNOFF FAIL (rtl 1559 of 8236 registers without a proved match; record against r11 figures); own checks not finished in this record,0.26412,0,0.017495,0,0,,
