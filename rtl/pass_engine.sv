@@ -156,7 +156,6 @@ module pass_engine
   logic [1:0][15:0]          slot_floor_energy;
   logic [1:0][15:0]          slot_floor_tap;
   logic [1:0][TAPS-1:0][31:0] slot_init_tap;
-  logic [1:0][3:0]           state_valid;
 
   // Next pass, set by the decision
   logic [5:0]                lead_count;
@@ -294,7 +293,6 @@ module pass_engine
       slot_floor_energy <= '0;
       slot_floor_tap <= '0;
       slot_init_tap <= '0;
-      state_valid <= '0;
     end else begin
       if (pass_end && out_last) begin
         slot_busy[out_slot] <= 1'b0;
@@ -313,14 +311,6 @@ module pass_engine
         slot_init_tap[turn] <= cfg_init_tap;
       end else if (decide) begin
         slot_passes[pass_slot] <= slot_passes[pass_slot] + 2'd1;
-      end
-
-      // The flags of a slot are cleared when its first pass starts and set for
-      // the mask when it ends. No pass reads them in between, because the
-      // only reader is a first pass in the other slot, so they are written
-      // once at the decision.
-      if (start_new) begin
-        state_valid[turn] <= ready_mask;
       end
     end
   end
@@ -345,7 +335,11 @@ module pass_engine
         next_last <= (3'(pass_index) + 3'd1 >= 3'(pass_iterations));
         next_mask <= start_new ? ready_mask : slot_mask[pass_slot];
         next_source <= start_new ? !turn : pass_slot;
-        next_use_init <= start_new ? ~state_valid[!turn] : 4'b0000;
+        // A first pass reads the channel state of the branches in the other
+        // slot's mask and takes the initial taps for the rest. The mask is
+        // written once, at that slot's decision; its only reader here is a
+        // first pass, which is decided after it.
+        next_use_init <= start_new ? ~slot_mask[!turn] : 4'b0000;
       end else if (lead_count != '0) begin
         lead_count <= lead_count - 6'd1;
       end
