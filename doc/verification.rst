@@ -263,6 +263,20 @@ with every lane on one clock and lane 2's marker 20 lane periods after the
 others) and ``ack_reset`` (the register accesses cut by a core reset). You
 run them by hand with ``+test=NAME`` when you need one case alone.
 
+After its own sweep, ``ack_reset`` plays a slow host in 108 further cases.
+The host keeps ``reg_req`` high after ``reg_ack`` rises on a write to
+``FIT_FLOOR``. A 125 ns core reset falls 1, 6 or 11 ns after one of the first
+three ``clk_core`` edges that follow the rise, and the host drops ``reg_req``
+after one of the first twelve ``reg_clk`` edges of the reset, then reads
+``ID`` as soon as ``reg_ack`` falls. ``reg_ack`` must stay high until the
+fourth ``reg_clk`` edge after the third ``clk_core`` edge of the release, the
+earliest time at which the register side can have seen the repeated
+acknowledge rise and fall. The read must return exactly 0x50544551,
+``FIT_FLOOR`` must then hold the written value, and ``reg_ack`` must rise once
+for each access. On the register port of ``f7de136`` the 72 cases that drop
+``reg_req`` less than about 33 ns after the release fail, by a lost write or
+by ``reg_ack`` falling before that bound.
+
 Review findings
 ---------------
 
@@ -447,10 +461,11 @@ fails on the ``read_data`` assertion (``runs/rtl_resets_crossings.rst``).
 its own folder under ``build/formal``, and fails unless both pass. CI runs
 it.
 
-The testbench does not drive that case exactly, because its host drops
+The sign-off runs do not drive that case exactly, because their host drops
 ``reg_req`` as soon as it sees ``reg_ack``. The sweep at the end of
 ``registers`` drives the case next to it, a core reset that falls up to
-19 ns after ``reg_ack`` rises, with the write in effect after the reset.
+19 ns after ``reg_ack`` rises, with the write in effect after the reset. The
+slow-host cases of ``ack_reset`` drive the case itself.
 
 Known weaknesses
 ----------------
@@ -542,8 +557,8 @@ checked, because the model does not follow the ring contents after they are
 written over, so only its qualifiers and the count are. The capture session
 checks only that each lane domain and the register port work on
 ``clk_core``, and the scan shift itself is left to the scan simulation. The
-clock gate mutant above has no assertion or proof. No run drives a host that
-holds ``reg_req`` through a core reset after ``reg_ack`` has risen, which
-only the register crossing check covers, and that check keeps both clocks
-running, so a register reset while ``clk_core`` is stopped is covered by
-neither.
+clock gate mutant above has no assertion or proof. Only ``ack_reset``,
+which is outside the sign-off list, drives a host that holds ``reg_req``
+through a core reset after ``reg_ack`` has risen. Neither that run nor the
+register crossing check stops ``clk_core``, so a register reset while
+``clk_core`` is stopped is not covered.

@@ -907,6 +907,7 @@ module pinite_teq_tb;
     end
     if (!after_drain_seen) wait_trigger(AFTER_DRAIN);
     while (queue.size() != 0 || host_busy) @(posedge reg_clk);
+    if (test_name == "ack_reset") run_slow_host_sweep();
     finish_run();
   end
 
@@ -979,6 +980,177 @@ module pinite_teq_tb;
       else
         $display("PROGRESS %0t ps read of %s cut at +%0d ps returns %0d (acknowledged %s the reset)", $time,
                  register_name(address), offset_ps, last_read, side);
+    end
+  endtask
+
+  // Slow host. It keeps reg_req high after reg_ack has risen while a core
+  // reset cuts a write to FIT_FLOOR, drops reg_req at a swept reg_clk edge and
+  // starts a read of ID as soon as reg_ack falls.
+  int acknowledge_count = 0;
+  realtime acknowledge_fall = 0;
+  always @(posedge reg_ack) acknowledge_count++;
+  always @(negedge reg_ack) acknowledge_fall = $realtime;
+
+  // Perform one read at once, as the queued host does
+  task automatic host_read(input logic [7:0] address, output logic [31:0] value, output bit done);
+    int edges;
+    #0.1;
+    reg_write = 1'b0;
+    reg_addr = address;
+    reg_wdata = 32'b0;
+    reg_req = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge reg_clk);
+      edges++;
+    end while (reg_ack !== 1'b1 && edges < 60);
+    done = (reg_ack === 1'b1);
+    value = reg_rdata;
+    #0.1;
+    reg_req = 1'b0;
+    reg_addr = ~address;
+    edges = 0;
+    do begin
+      @(posedge reg_clk);
+      edges++;
+    end while (reg_ack !== 1'b0 && edges < 60);
+    if (reg_ack !== 1'b0) done = 0;
+  endtask
+
+  task automatic run_slow_host(input int core_edges, input int offset_ps, input int drop_edge,
+                               input logic [31:0] data);
+    string label;
+    int first_count;
+    int edges;
+    realtime reset_time;
+    realtime release_time;
+    realtime drop_time;
+    realtime earliest_fall;
+    realtime write_fall;
+    logic [31:0] value;
+    bit done;
+    label = $sformatf("reset %0d ps after core edge %0d from reg_ack, reg_req low at reg_clk edge %0d of the reset",
+                      offset_ps, core_edges, drop_edge);
+    while (queue.size() != 0 || host_busy) @(posedge reg_clk);
+    @(posedge reg_clk);
+    #0.1;
+
+    // Raise the write and keep reg_req high past reg_ack
+    first_count = acknowledge_count;
+    reg_write = 1'b1;
+    reg_addr = 8'h06;
+    reg_wdata = data;
+    reg_req = 1'b1;
+    @(posedge reg_ack);
+    repeat (core_edges) @(posedge clk_core);
+    #(real'(offset_ps) / 1000.0);
+
+    // Cut the write with a core reset and drop reg_req at the swept edge
+    reset_time = $realtime;
+    earliest_fall = 0;
+    fork
+      begin
+        core_rst_n = 1'b0;
+        #125;
+        core_rst_n = 1'b1;
+        release_time = $realtime;
+
+        // The core leaves reset on the second clk_core edge, so it can perform
+        // the write again on the third at the earliest. Its acknowledge and
+        // the drop of that acknowledge then cross two reg_clk flops each.
+        repeat (3) @(posedge clk_core);
+        repeat (4) @(posedge reg_clk);
+        earliest_fall = $realtime;
+      end
+      begin
+        repeat (drop_edge) @(posedge reg_clk);
+        if (reg_ack !== 1'b1) fail($sformatf("%s: reg_ack low at the edge on which the host drops reg_req", label));
+        #0.1;
+        drop_time = $realtime;
+        reg_req = 1'b0;
+        reg_write = 1'b0;
+        reg_addr = 8'h00;
+        reg_wdata = ~data;
+        edges = 0;
+        do begin
+          @(posedge reg_clk);
+          edges++;
+          if (reg_ack === 1'b1 && reg_rdata !== 32'b0)
+            fail($sformatf("%s: reg_rdata %08h during the acknowledge of the write", label, reg_rdata));
+        end while (reg_ack !== 1'b0 && edges < 60);
+      end
+    join
+
+    // Check that reg_ack stayed high until the core could perform the write again
+    if (reg_ack !== 1'b0) begin
+      fail($sformatf("%s: reg_ack still high 60 reg_clk cycles after reg_req fell", label));
+      return;
+    end
+    write_fall = acknowledge_fall;
+    if (write_fall < release_time)
+      fail($sformatf("%s: reg_ack falls %0.1f ns into the core reset", label, write_fall - reset_time));
+    else if (write_fall < earliest_fall)
+      fail($sformatf("%s: reg_ack falls %0.1f ns after the release, before the core can perform the write again",
+                     label, write_fall - release_time));
+    if (acknowledge_count - first_count != 1)
+      fail($sformatf("%s: reg_ack rises %0d times for the cut write", label, acknowledge_count - first_count));
+
+    // Read ID at once and check every bit while reg_ack is high
+    #0.1;
+    reg_req = 1'b1;
+    edges = 0;
+    do begin
+      @(posedge reg_clk);
+      edges++;
+    end while (reg_ack !== 1'b1 && edges < 60);
+    if (reg_ack !== 1'b1) begin
+      fail($sformatf("%s: the read of ID after the cut write is never acknowledged", label));
+      #0.1;
+      reg_req = 1'b0;
+      return;
+    end
+    value = reg_rdata;
+    #0.1;
+    reg_req = 1'b0;
+    reg_addr = 8'hFF;
+    if (value !== 32'h5054_4551)
+      fail($sformatf("%s: the read of ID after the cut write returns %08h", label, value));
+    edges = 0;
+    do begin
+      @(posedge reg_clk);
+      edges++;
+      if (reg_ack === 1'b1 && reg_rdata !== value)
+        fail($sformatf("%s: reg_rdata changes from %08h to %08h while reg_ack is high", label, value, reg_rdata));
+    end while (reg_ack !== 1'b0 && edges < 60);
+    if (acknowledge_count - first_count != 2)
+      fail($sformatf("%s: reg_ack rises %0d times for the cut write and the read", label,
+                     acknowledge_count - first_count));
+
+    // Check that the cut write is in effect and no acknowledge follows
+    host_read(8'h06, value, done);
+    if (!done) fail($sformatf("%s: the read of FIT_FLOOR does not complete", label));
+    else if (value !== data)
+      fail($sformatf("%s: FIT_FLOOR reads %08h after the cut write of %08h", label, value, data));
+    repeat (4) @(posedge reg_clk);
+    if (acknowledge_count - first_count != 3)
+      fail($sformatf("%s: reg_ack rises %0d times for three accesses", label, acknowledge_count - first_count));
+    $display("PROGRESS %0t ps slow host, %s: reg_req falls at %0.1f ns and reg_ack at %0.1f ns from the release",
+             $time, label, drop_time - release_time, write_fall - release_time);
+  endtask
+
+  // Sweep the reset over reg_ack's rise and the drop over the reset and the
+  // cycles after it
+  task automatic run_slow_host_sweep();
+    int index;
+    $display("PROGRESS %0t ps slow host sweep", $time);
+    index = 0;
+    for (int core_edges = 1; core_edges <= 3; core_edges++) begin
+      for (int offset_ps = 1000; offset_ps <= 11000; offset_ps += 5000) begin
+        for (int drop_edge = 1; drop_edge <= 12; drop_edge++) begin
+          run_slow_host(core_edges, offset_ps, drop_edge, {8'h3C, 8'(index), 16'hA5C3});
+          index++;
+        end
+      end
     end
   endtask
 
