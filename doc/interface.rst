@@ -180,12 +180,14 @@ after a register reset alone, when the core can still be acknowledging the
 access that the reset cut. A request raised then waits until that
 acknowledge has dropped.
 
-While ``core_rst_n`` is low no request is acknowledged. An access that is
-under way when the core reset asserts is performed after it, again if the
-core performed it before the reset. This holds even when ``reg_req`` falls
-during the reset, and a ``reg_ack`` that was already high stays high until
-the core has performed the access again. While ``reg_rst_n`` is low,
-``reg_ack`` is low and requests are ignored.
+While ``core_rst_n`` is low no request is acknowledged. An access is under
+way from the rise of ``reg_req`` until the second ``reg_clk`` edge after it
+falls. An access that is under way when the core reset asserts is performed
+after it, again if the core performed it before the reset. This holds even
+when ``reg_req`` falls during the reset, and a ``reg_ack`` that was already
+high stays high until the core has performed the access again. A core reset
+later in the handshake lets ``reg_ack`` fall without repeating the access.
+While ``reg_rst_n`` is low, ``reg_ack`` is low and requests are ignored.
 
 Registers
 ---------
