@@ -6,8 +6,9 @@
 # after it reads: the functional repair, then the shift repair with global routing, then detailed
 # routing in sessions of its own, then a report of each mode on the result. When neither repair
 # changed a net, the routed database is kept as it was. A round whose result still has a setup,
-# hold, slew or capacitance miss in either mode is followed by another on its result, up to
-# ECO_ROUNDS; the report sessions of the last round then show what is left.
+# hold, slew or capacitance miss in either mode, or an SRAM clock pin whose extracted arrival lies
+# outside the clk_core registers' range, is followed by another on its result, up to ECO_ROUNDS;
+# the report sessions of the last round then show what is left.
 #
 # The stage is keyed on content: it runs again only when the routed input, the stage's scripts or
 # the constraints differ from those of its last run, or 5_route.odb is no longer the one it wrote.
@@ -81,10 +82,14 @@ eco: views
 	    echo "$$line"; \
 	    case "$$line" in *"setup violations 0 hold violations 0 slew 0 capacitance 0") clean=$$((clean + 1));; esac; \
 	  done; \
+	  line=$$(grep '^eco: after func SRAM clock pins outside the register range' $(LOGS)/5_4_eco_func_after$$suffix.log) || \
+	    { echo "eco: FAIL: no SRAM clock line in $(LOGS)/5_4_eco_func_after$$suffix.log"; exit 1; }; \
+	  echo "$$line"; \
+	  case "$$line" in *"range 0 ("*) ;; *) clean=0;; esac; \
 	  if [ $$clean = 2 ] || [ $$round -ge $(ECO_ROUNDS) ]; then break; fi; \
 	  input=$$output; round=$$((round + 1)); \
 	done; \
-	[ $$clean = 2 ] && echo "eco: both modes clean after round $$round" || \
+	[ $$clean = 2 ] && echo "eco: both modes and the SRAM clock pins clean after round $$round" || \
 	  echo "eco: misses remain after round $$round, left to sign-off"; \
 	cp $$output $(RESULTS)/5_route.odb; \
 	echo "$$key $$(md5sum < $(RESULTS)/5_route.odb | cut -c1-32)" > $(ECO_STATE)

@@ -56,6 +56,58 @@ set ::clock_tree_built 1
 read_sdc $::env(PINITE_CONSTRAINTS)/pinite_teq_$mode.sdc
 set_propagated_clock [all_clocks]
 
+# With both corners loaded, a pin's max arrival is the slow corner's late arrival, and its min
+# arrival the fast corner's early one, so the ranges compare late arrivals at the slow corner. On
+# the extracted parasitics this is the late arrival that the clock report reads at the slow corner
+# with maximum RC; nets that this stage changes are timed on placement estimates until the next
+# report session extracts them again.
+proc clock_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+# The clk_core register clock pins, without the SRAMs and the scan lockup latches
+proc core_register_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    set ref [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match sky130_sram_* $ref] || [string match sky130_fd_sc_hd__dlxtn* $ref]} continue
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name $clocks] ne "clk_core"} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+# Count the SRAM clock pins whose late arrival at the slow corner lies outside the clk_core
+# registers' range, each of which widens the clk_core skew
+proc report_sram_clocks {label} {
+  set arrivals [lsort -real [lmap pin [core_register_clock_pins] {clock_arrival $pin}]]
+  if {[llength $arrivals] == 0} {
+    puts "eco: FAIL: no clk_core register clock pin"
+    exit 1
+  }
+  set low [lindex $arrivals 0]
+  set high [lindex $arrivals end]
+  set outside 0
+  foreach cell [get_cells -hierarchical -filter "ref_name =~ sky130_sram_*"] {
+    foreach port {clk0 clk1} {
+      set pin [get_pins [get_full_name $cell]/$port]
+      set arrival [clock_arrival $pin]
+      if {![string is double -strict $arrival]} {
+        puts "eco: FAIL: no arrival at [get_full_name $pin]"
+        exit 1
+      }
+      if {$arrival < $low || $arrival > $high} {
+        puts [format "eco: %s clock arrival %.3f ns, outside the registers' %.3f to %.3f ns" \
+          [get_full_name $pin] $arrival $low $high]
+        incr outside
+      }
+    }
+  }
+  puts [format "eco: %s func SRAM clock pins outside the register range %d (registers %.3f to %.3f ns)" \
+    $label $outside $low $high]
+}
+
 # Report timing and electrical checks of the loaded mode
 proc report_mode {label} {
   foreach corner {slow fast} {
@@ -66,6 +118,9 @@ proc report_mode {label} {
     [sta::endpoint_violation_count max] [sta::endpoint_violation_count min] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   report_tns
+  if {$::mode eq "func"} {
+    report_sram_clocks $label
+  }
 }
 
 # Report the mode as read, and stop here in a report session
@@ -150,16 +205,13 @@ proc clock_slew_nets {} {
 # registers' arrival on placement estimates. Once routed and extracted, a long chain arrives later
 # than its estimate: in the rebuild of run r2 clk0 of u_block_buffer_1's even SRAM came 0.09 ns after
 # the latest register and set the clk_core skew to 0.70 ns. Each SRAM clock pin outside the
-# registers' late arrival range at the slow corner, narrowed by 0.03 ns at both ends, gets the delay cells of its own chain
-# stepped along this ladder, one step at a time, until it is inside or no step is left.
+# registers' late arrival range at the slow corner, narrowed by 0.03 ns at both ends, gets the delay
+# cells of its own chain stepped along this ladder, one step at a time, until it is inside or no
+# step is left. The range is taken after the register trim, which moves its early end, so the SRAM
+# pins are held to the registers' arrival as it stands once this stage is done.
 set ::sram_clock_ladder {
   sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_2
   sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_1
-}
-# With both corners loaded, a pin's max arrival is the slow corner's late arrival, and its min
-# arrival the fast corner's early one, so the ranges compare late arrivals at the slow corner.
-proc clock_arrival {pin} {
-  return [get_property $pin arrival_max_rise]
 }
 proc sram_chain_cells {pin} {
   # The cells of the pin's own chain: each drives one load, up to the first shared net
@@ -181,15 +233,7 @@ proc sram_chain_cells {pin} {
   return $cells
 }
 proc trim_sram_clocks {} {
-  set arrivals {}
-  foreach pin [all_registers -clock_pins] {
-    set ref [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match sky130_sram_* $ref] || [string match sky130_fd_sc_hd__dlxtn* $ref]} continue
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] != 1 || [get_name $clocks] ne "clk_core"} continue
-    lappend arrivals [clock_arrival $pin]
-  }
-  set arrivals [lsort -real $arrivals]
+  set arrivals [lsort -real [lmap pin [core_register_clock_pins] {clock_arrival $pin}]]
   set low [expr {[lindex $arrivals 0] + 0.03}]
   set high [expr {[lindex $arrivals end] - 0.03}]
   puts [format "eco: clk_core registers arrive %.3f to %.3f ns late at the slow corner, SRAM clock pins are held to %.3f to %.3f ns" \
@@ -256,14 +300,7 @@ proc clock_cell_sinks {cell} {
 set ::eco_clock_delays 0
 proc trim_register_clocks {} {
   set window $::env(ECO_CLOCK_WINDOW)
-  set pins {}
-  foreach pin [all_registers -clock_pins] {
-    set ref [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match sky130_sram_* $ref] || [string match sky130_fd_sc_hd__dlxtn* $ref]} continue
-    set clocks [get_property $pin clocks]
-    if {[llength $clocks] != 1 || [get_name $clocks] ne "clk_core"} continue
-    lappend pins $pin
-  }
+  set pins [core_register_clock_pins]
   set steps 0
   for {set round 0} {$round < 4} {incr round} {
     set arrivals [lsort -real -index 0 [lmap pin $pins {list [clock_arrival $pin] $pin}]]
@@ -388,8 +425,8 @@ if {$mode eq "func"} {
   }
   progress "repaired slew and capacitance"
   split_clock_nets
-  trim_sram_clocks
   trim_register_clocks
+  trim_sram_clocks
   # A round after the first reads this stage's own routed output. In such a session the resizer
   # takes its global-routing paths, with no global routing loaded, and openroad crashed in
   # GlobalRouter::getPinGridPositions on a rebuffering move and in GlobalRouter::addDirtyNet on a
