@@ -207,8 +207,10 @@ proc clock_slew_nets {} {
 # the latest register and set the clk_core skew to 0.70 ns. Each SRAM clock pin outside the
 # registers' late arrival range at the slow corner, narrowed by 0.03 ns at both ends, gets the delay
 # cells of its own chain stepped along this ladder, one step at a time, until it is inside or no
-# step is left. The range is taken after the register trim, which moves its early end, so the SRAM
-# pins are held to the registers' arrival as it stands once this stage is done.
+# step is left. A pin that must come later and has no cell that can step gets a clkbuf_2 ahead of
+# the cell that drives it, which then steps along the ladder: in run r14 the chains that end in a
+# clkdlybuf4s50_2 had none. The range is taken after the register trim, which moves its early end,
+# so the SRAM pins are held to the registers' arrival as it stands once this stage is done.
 set ::sram_clock_ladder {
   sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_1 sky130_fd_sc_hd__clkdlybuf4s18_2
   sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_1
@@ -232,6 +234,7 @@ proc sram_chain_cells {pin} {
   }
   return $cells
 }
+set ::eco_sram_clock_delays 0
 proc trim_sram_clocks {} {
   set arrivals [lsort -real [lmap pin [core_register_clock_pins] {clock_arrival $pin}]]
   set low [expr {[lindex $arrivals 0] + 0.03}]
@@ -243,7 +246,8 @@ proc trim_sram_clocks {} {
     foreach port {clk0 clk1} {
       set pin [get_pins [get_full_name $cell]/$port]
       set before [clock_arrival $pin]
-      for {set step 0} {$step < 6} {incr step} {
+      set inserted 0
+      for {set step 0} {$step < 8} {incr step} {
         set arrival [clock_arrival $pin]
         if {$arrival >= $low && $arrival <= $high} break
         set later [expr {$arrival < $low}]
@@ -259,6 +263,25 @@ proc trim_sram_clocks {} {
           incr steps
           break
         }
+        if {!$moved && $later && !$inserted} {
+          # No cell of the chain can step later: put a clkbuf_2 ahead of the cell that drives the
+          # pin, which the following steps then move along the ladder
+          set chain [sram_chain_cells $pin]
+          set load_pin [expr {[llength $chain] > 0 ? [get_pins [get_full_name [lindex $chain 0]]/A] : $pin}]
+          set old_net [get_nets -of_objects $load_pin]
+          insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_2 -load_pins $load_pin \
+            -buffer_name eco_sram_clock_delay_$::eco_sram_clock_delays
+          set net [$::block findNet [get_full_name [get_nets -of_objects $load_pin]]]
+          if {$net eq "NULL" || [get_full_name [get_nets -of_objects $load_pin]] eq [get_full_name $old_net]} {
+            puts "eco: FAIL: no buffer was inserted ahead of [get_full_name $load_pin]"
+            exit 1
+          }
+          $net setSigType CLOCK
+          incr ::eco_sram_clock_delays
+          set inserted 1
+          set moved 1
+          incr steps
+        }
         if {!$moved} break
       }
       set after [clock_arrival $pin]
@@ -268,7 +291,7 @@ proc trim_sram_clocks {} {
       }
     }
   }
-  progress "stepped $steps SRAM clock delay cells"
+  progress "stepped or added $steps SRAM clock delay cells ($::eco_sram_clock_delays added)"
 }
 
 # Clock sinks below a cell, walking down through the clock buffers and delay cells
