@@ -900,6 +900,16 @@ the post-route ECO, extracted with the kit's maximum RC rules at
 ``ss_100C_1v60`` and minimum RC at ``ff_n40C_1v95``
 (``make clock-report-pre-eco``).
 
+The post-route ECO (``flow/scripts/eco.tcl``) times the routed database on that
+extraction. It first brings every early group of ``clk_core`` registers up to
+0.52 ns of late arrival below the latest register, by stepping the delay cell
+above the group along a ladder of clock delay cells or by adding one. It then
+holds each SRAM clock pin inside the registers' late arrival range as it
+stands after that trim, by stepping the delay cells of the pin's own chain or
+by adding one ahead of the cell that drives the pin. Each report session of
+the ECO counts the SRAM clock pins outside the registers' range, and a round
+that leaves one is followed by another.
+
 Each lane clock drives a small tree in the lane strip with insertion delay at
 most 3.0 ns and skew at most 0.5 ns, which the lane receivers' budget assumes.
 The register clock tree has no insertion or skew target of its own.

@@ -115,10 +115,15 @@ The registers' clock arrives about 0.4 ns earlier than in r13 before the trim,
 about where run r12 had it (3.319 to 4.022 ns), so the mean insertion is back
 inside its 3.2 to 3.5 ns window. The skew is still over its 0.6 ns limit at the
 slow corner, between the channel-state macro's read clock (3.151 ns) and the
-latest registers. The ECO holds the SRAM clock pins to the registers' range
-as the ECO log estimates it (3.247 to 3.966 ns) and stepped none of them,
-while the maximum-RC extraction puts that pin 0.1 ns earlier. The pending row
-of ``signoff/pending`` carries these figures.
+latest registers. The ECO held the SRAM clock pins to the registers' late
+arrival range as it stood before the register trim (3.247 to 3.966 ns) and
+stepped none of them; the trim then raised the registers' early end to
+3.476 ns. That pin's late arrival is 3.309 ns both in the ECO's session and
+in the maximum-RC extraction of the final database (the clock report's
+3.151 ns is the midpoint of its early and late arrival), so the range, not
+the arrival, left it early. Eight SRAM clock pins end before the registers'
+range in the final database. The pending row of ``signoff/pending`` carries
+these figures.
 
 The rtl check
 -------------

@@ -55,3 +55,4 @@ d3 (clock tree trial on r11's placement),80ebcf3 placement; tree of c9407d5 with
 r12 (make signoff in a clean clone),c9407d5 (fresh clone),make signoff: FAIL (own clock-report skew 0.636 ns); SIGNOFF PASS with record; handoff PASS; 3 h 56 min,0.123972,0,0.014177,0,0,7757115,132185
 r13 (make signoff in a clean clone),08ba44e (fresh clone),SIGNOFF FAIL (rtl 1559 of 8236 registers without a proved match; record against r11 figures); own checks not finished in this record,0.26412,0,0.017495,0,0,,
 r14 (make flow and signoff --record in a clean clone),e340a6e (fresh clone),SIGNOFF PASS (29 passed; record written); own clock-report skew 0.652 ns; handoff PASS; 5 h 1 min,0.127866,0,0.008411,0,0,7757115,131890
+r15 (ECO and finish of c9806d9 on r14's routed database; signoff --record),c9806d9 (r14 clone checked out),SIGNOFF PASS (29 passed; record written); own checks all PASS (clk_core skew 0.505 ns); handoff PASS; ECO 51 min + finish 6 min + sign-off 53 min,0.12831,0,0.008411,0,0,7757115,131890
